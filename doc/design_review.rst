@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases came later from a reading of the plan alone. Every case below held
+against the plan as first written, and the plan and the specification were
+changed before the RTL was written. The last column names the testbench run
+(``+test=NAME``) or flow run that shows each case handled.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The kit's RAM models OR a write into the old word and return an
+       unknown word after an edge with the enable low. A read followed by a
+       stall in the next cycle loses the word that the frozen consumer still
+       needs.
+     - high
+     - Own models for all nine macros that overwrite on a write and keep the
+       unknown read. Every compute-side wrapper repeats its last access as a
+       read while the stall is asserted, and a pending write waits.
+     - ``hold`` (random hold on a quarter of cycles, then single-cycle holds
+       at every phase), bit-exact
+   * - The stall flags meant "can proceed", so the engine never started, and
+       inverted they froze the tail of a report until another report came.
+     - high
+     - Each flag is a need that cannot be met, registered where it arises.
+     - ``workload`` (one report, then silence, must finish) and ``flow``
+       (egress back-pressure)
+   * - A block exponent taken as the position of the top bit lets the peak
+       entry wrap (40,000 entered a lane as -25,536), and a saturated wideband
+       entry rounded to 32,768.
+     - high
+     - The exponent is the bit length of the largest magnitude, the shift is
+       max(0, n - 15) and the entry saturates to 16 bits. The wideband sum is
+       formed in 33 bits.
+     - ``saturation``, bit-exact
+   * - The covariance update needed five estimates a cycle from a buffer that
+       gives two, and the lanes saw only the shifted 16-bit entry, which lost
+       precision.
+     - high
+     - Lanes hold the four Rx estimates of their row, columns are the inner
+       loop, a buffer word holds two Rx of one port, and the old entry reaches
+       the accumulator at 32 bits.
+     - ``workload`` (report cycles against the throughput goal, bit-exact)
+   * - The update worked on rows and the solver on columns, so no single bank
+       layout served both, and the solver computed with the conjugate matrix.
+     - high
+     - The lanes always take four rows of one column, and a bank word holds
+       two rows of one column at address 8c + g.
+     - ``directed`` (cross terms with h = (1, j), phase indices bit-exact)
+   * - Gram-Schmidt on the lanes needed at least 140 dependent cycles after the
+       last product, over the 128-cycle turnaround.
+     - high
+     - The solver has its own datapath, forms ``u0`` during the second pass and
+       the rest of the step two elements a cycle in the turnaround.
+     - ``PERF.TURN_MAX`` checked against 128 after every report in every run
+   * - Freezing the egress handshake under hold withdrew an offered word or
+       sent it twice.
+     - high
+     - Under hold no new word is offered, and an offered word is taken on
+       valid and ready whatever the hold does.
+     - stream protocol assertions in every run, ``hold`` bit-exact
+   * - A core reset alone reset the core's copy of the configuration while the
+       APB side kept the programmed values, and a cut stream had no abort.
+     - medium
+     - The core keeps no configuration and takes a snapshot at every report.
+       Core status reads fail with ``apb_pslverr`` during a core reset. The
+       switch resets its ports with ``core_rst_n``.
+     - ``apb`` (core reset mid-report, then a report under a programmed
+       threshold) and ``resets``
+   * - The plan drew the modem's M8 and M9 over the block.
+     - medium
+     - The block's grid ends in M7 straps, which are its supply pins. M8 and
+       M9 are never drawn.
+     - the floorplan check (no shape above M7) and the sign-off ``ir`` check
+   * - Three lanes leave lane 2 alone on bank 1, and a report takes about
+       71,000 cycles against a scaled bound of 60,000.
+     - medium
+     - LANES is built as 2 or 4 only.
+     - the throughput goal at the chosen lane count
+
+Two proposals were rejected. Holding each macro's pins during a stall does not
+work, because the frozen address register already holds the next address. A
+register that captures the read word in the first stalled cycle would work,
+but it puts a select on the broadcast path, which is the tightest single-cycle
+path, so the replay was chosen.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The lane held h and broadcast conj(h), which builds conj(H^H H). For a
+       channel along beam l = 4 the engine picked l = 28, whose gain is zero.
+     - high
+     - The covariance is ``H^H H``: lanes hold conjugated row estimates and
+       the column estimate is broadcast unconjugated. Beam coefficients are
+       ``b^H v``.
+     - the model's received-power test (the l = 4 channel and the workload
+       channels) and ``directed``
+   * - The ingress-flag stall froze the estimate buffer's writes that would
+       have cleared it, so a paused source hung the block. An egress-flag
+       stall could lose a beat accepted into frozen ingress registers.
+     - high
+     - The ingress beat register and the buffer's write port are not frozen
+       by the stall, and only ``hold_q`` lowers ``s_axis_tready``.
+     - ``flow`` (ingress gaps inside a vector and egress back-pressure)
+   * - An all-zero subband gave a zero norm, zero iterates, and every later
+       subband warm-started from zero. The first subband of a report had no
+       defined start.
+     - high
+     - A fixed seed pair starts each report. A zero norm keeps the previous
+       iterate of that layer.
+     - ``directed`` (muted subband 1, then good subbands), bit-exact
+   * - With no limit on vectors per subband, 64 full-scale vectors wrap a
+       diagonal entry past 2^31 - 1.
+     - high
+     - Every subband entry is saturated to 32 bits at each write-back.
+     - ``saturation`` (70 full-scale vectors in one subband), bit-exact

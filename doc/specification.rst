@@ -1,0 +1,354 @@
+PMI engine specification
+========================
+
+``pmi_engine`` computes the precoding matrix indicator of a Type II CSI report
+(3GPP TS 38.214, "Physical layer procedures for data", section 5.2.2.2.3) for a
+32-port CSI-RS resource at rank 1 or rank 2. It takes channel estimates from
+the CSI stream switch, builds a subband and a wideband covariance matrix, finds
+their two strongest eigenvectors by block power iteration, fits the wideband
+eigenvectors to an orthogonal group of oversampled 2D-DFT beams and quantizes
+each subband's beam coefficients to the codebook. The PMI fields leave on a
+second stream to the CSI report encoder.
+
+The block is flat, on ASAP7, with one functional clock (``core_clk``, 889 ps)
+and an APB clock (``apb_clk``, 5 ns). It holds nine SRAM macros. Every result
+is fixed point and is defined bit for bit below. The reference model
+(``model/pmi_model.py``) follows this document, and the testbench compares the
+RTL with it.
+
+The port-level behaviour (streams, APB, registers, resets) is in the interface
+specification. This document covers the algorithm, the data layout, the
+schedule and the implementation plan.
+
+Antenna layout
+--------------
+
+The CSI-RS resource has 32 ports in two polarizations, with N1 = 8, N2 = 2,
+O1 = 4 and O2 = 4. Port ``p`` is polarization ``p / 16`` and element
+``e = p % 16`` of that polarization, with ``e = 2 * n1 + n2`` (n2 runs
+fastest, as in the DFT vector of section 5.2.2.2.3). A channel estimate vector
+holds the estimates ``h[r][p]`` of 4 receive antennas (``r`` = 0 to 3) for the
+32 ports, 128 complex values.
+
+Number formats and rounding
+---------------------------
+
+=============================  =========================================
+Quantity                       Format
+=============================  =========================================
+Channel estimate               12-bit signed I and Q
+Covariance entry               32-bit signed I and Q
+Entry into a lane (solver)     16-bit signed I and Q
+Iterate and eigenvector        12-bit signed I and Q, 1.0 = 2048
+Lane accumulator               34-bit signed I and Q
+Beam element                   12-bit signed I and Q, 1.0 = 2047
+=============================  =========================================
+
+Rounding is half up everywhere: ``rnd(x, s) = (x + 2^(s-1)) >> s`` with an
+arithmetic shift, and ``rnd(x, 0) = x``. ``satN(x)`` clamps to the N-bit signed
+range. The bit length ``bl(m)`` of a magnitude ``m >= 0`` is the number of bits
+needed to write it (``bl(0) = 0``, ``bl(40000) = 16``). A complex value is
+rounded and saturated part by part.
+
+Report flow
+-----------
+
+A report covers ``S`` subbands (1 to 19), each with one or more estimate
+vectors. ``s_axis_tuser[0]`` on a vector's last beat ends its subband, and
+``s_axis_tuser[1]`` ends the report (it also ends the subband). The rank and
+the change threshold are taken from the registers at the start of each report.
+
+For each subband ``s`` in order:
+
+1. Each of its vectors is added into the subband matrix ``S`` (covariance
+   update). The first vector of a subband starts from a zero matrix.
+2. ``S`` is solved. The eigenvectors are stored as matrix ``s`` of the
+   eigenvector store.
+3. ``S`` is added into the wideband matrix ``W``.
+
+After the last subband, ``W`` is solved and stored as matrix 19. The beam fit
+then selects the beams from matrix 19, computes the coefficients of matrix 19
+and of every subband, and the egress sends the report.
+
+Vectors of subbands after the nineteenth are accepted and discarded, and the
+sticky status flag ``SB_OVERFLOW`` is set. The report still ends on the vector
+that carries ``s_axis_tuser[1]``.
+
+Covariance update
+-----------------
+
+The covariance is ``R = H^H H``, so for one vector
+
+``R[i][j] += sum over r of conj(h[r][i]) * h[r][j]``
+
+and its principal eigenvector is the precoder that maximizes the received
+power ``|H w|``. Each entry is formed exactly and saturated to 32 bits when it
+is written back, once per vector:
+
+``S[i][j] = sat32(S[i][j] + sum over r of conj(h[r][i]) * h[r][j])``
+
+The lanes compute four rows of one column at a time. Lane ``k`` holds
+``conj(h[r][4g+k])`` for ``r`` = 0 to 3 in its row register, and the broadcast
+is ``h[r][c]``, unconjugated. For every column ``c`` the lanes take four
+products, one Rx a cycle, on top of the old entry, which reaches the
+accumulator at its full 32 bits.
+
+Wideband add
+------------
+
+After subband ``s`` is solved, every wideband entry becomes
+
+``W[i][j] = sat32(W[i][j] + rnd(S[i][j], 3))``
+
+formed in 33 bits. For the first subband of a report the old ``W`` is taken as
+zero, so no state survives from one report to the next.
+
+Block exponent
+--------------
+
+A matrix enters the solver's lanes as 16-bit entries under a block exponent.
+The exponent ``n`` is the bit length of the largest magnitude over the I and Q
+parts of all entries of the matrix as it stands when it is solved. It is
+tracked while the matrix is written for the last time: during the update of a
+subband's last vector, and during each wideband add (the exponent of ``W``
+is taken over the add that has just finished). The shift is
+``s = max(0, n - 15)`` and the lane entry is ``sat16(rnd(x, s))``. A peak part
+of 40,000 gives ``n = 16``, ``s = 1`` and an entry of 20,000. A wideband entry
+saturated at 2^31 - 1 gives ``n = 31``, ``s = 16`` and enters as 32,767.
+
+Solver
+------
+
+The solver runs block power iteration on two layers. Let ``A`` be the matrix
+in lane format (16-bit entries) and ``x0``, ``x1`` the current iterates. A
+step computes:
+
+1. ``y_l = A x_l`` exactly, for ``l`` = 0 and 1 (34-bit parts). This is pass
+   ``l``, 256 cycles at four lanes.
+2. ``b_l`` = bit length of the largest part magnitude of ``y_l``,
+   ``t_l = max(0, b_l - 15)`` and ``z_l[i] = sat16(rnd(y_l[i], t_l))``.
+3. ``N0 = sum |z_0[i]|^2`` (sum of the squares of both parts).
+   If ``N0 = 0`` then ``u0 = x0``. Otherwise ``(R0, j0) = rsqrt(N0)`` and
+   ``u0[i] = sat12(rnd(z_0[i] * R0, 20 - j0))``.
+4. ``c = sum conj(u0[i]) * z_1[i]`` (exact, 34-bit parts) and
+   ``d = rnd(c, 11)`` (complex).
+5. ``e[i] = rnd(d * u0[i], 11)`` (complex product, exact, then rounded part by
+   part) and ``v[i] = z_1[i] - e[i]`` (exact, at most 23-bit parts).
+6. ``N1 = sum |v[i]|^2``. If ``N1 = 0`` then ``u1 = x1``. Otherwise
+   ``(R1, j1) = rsqrt(N1)`` and ``u1[i] = sat12(rnd(v[i] * R1, 20 - j1))``.
+7. The change is ``D = sum over i of |Re(u0[i] - x0[i])| + |Im(u0[i] - x0[i])|``,
+   plus the same sum for layer 1 at rank 2. The iterates become ``x0 = u0``
+   and ``x1 = u1``.
+8. The solve stops after a step whose change ``D`` is at most the threshold
+   ``THRESH``, or after the eighth step. Every solve runs at least one step.
+
+The final ``x0`` and ``x1`` are the matrix's eigenvectors. Both layers are
+iterated at rank 1 too, so a report takes the same number of cycles at either
+rank, and layer 1 is then left out of the change and of the report.
+
+Start iterates. The first subband of each report starts from the seed pair
+``x0 = 2047 e_0`` and ``x1 = 2047 e_16`` (unit vectors on port 0 and port 16,
+orthogonal, and never orthogonal to a channel that reaches port 0). Every later
+subband and the wideband matrix start from the previous solve's result (warm
+start). Because a zero norm keeps the previous iterate (steps 3 and 6), a
+muted subband returns the iterates it started from, and the subbands after it
+still start from a nonzero pair.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(N)`` for ``N > 0`` (at most 50 bits) returns a 16-bit ``R`` and a
+shift ``j`` with ``R * 2^j / 2^31`` close to ``1 / sqrt(N)``:
+
+1. ``k = bl(N)`` and ``j = floor((32 - k) / 2)`` (``j`` may be negative).
+2. ``m = N << 2j`` for ``j >= 0``, else ``m = N >> (-2j)`` (truncating), so
+   ``2^30 <= m < 2^32``.
+3. ``R0 = T[m >> 26]``, from the table below (``T[i] = floor(2^18 / sqrt(i + 0.5))``).
+4. ``a = R0 * R0``, ``b = ((m >> 16) * a) >> 14``, ``c = 3 * 2^32 - b``
+   (negative values become 0).
+5. ``R = min(((R0 * (c >> 16)) >> 18), 65535)``.
+
+The table ``T[16]`` to ``T[63]``:
+
+.. code-block:: text
+
+   64535 62664 60947 59363 57897 56535 55264 54076 52961 51912 50923 49988
+   49104 48264 47466 46707 45983 45291 44630 43997 43390 42807 42248 41710
+   41191 40692 40211 39746 39297 38862 38442 38035 37641 37259 36888 36528
+   36179 35839 35509 35187 34875 34570 34273 33984 33702 33427 33158 32896
+
+With ``N`` from 16-bit parts the scaling shift ``20 - j`` lies between 5 and
+29 bits.
+
+Step schedule and turnaround
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass 0 broadcasts ``x0`` and pass 1 ``x1``, each 8 row groups of 32 columns.
+The products leave the lanes into the product buffer (full precision). While
+pass 1 runs, the solver forms ``N0``, ``u0`` and writes ``u0`` into the next
+half of ``u_iter``. After the last product of pass 1 the turnaround forms
+``c``, ``N1``, ``u1`` and the change, two elements a cycle, and writes ``u1``.
+The turnaround is counted from the cycle after the last lane command of pass 1
+to the cycle of the first lane command of the next step (cycles in which the
+stall is asserted are not counted). It must stay at or under 128 cycles; the
+largest value in a report is readable in the ``PERF`` register, and the
+testbench checks it after every report.
+
+Eigenvector store
+~~~~~~~~~~~~~~~~~
+
+Matrix ``m`` (subbands 0 to 18, wideband 19) is stored at the linear word
+address ``a = 32 m + 16 l + e / 2`` for layer ``l`` and element pair
+``e / 2``. Macro ``u_eig(a / 256)`` holds the word at address ``a % 256``.
+
+Beam fit
+--------
+
+Beams. Beam ``(l, m)`` with ``l = 4 n1' + q1`` and ``m = 4 n2' + q2``
+(``q1, q2`` = 0 to 3 the orthogonal group, ``n1'`` = 0 to 7 and ``n2'`` = 0 to
+1 the beam in the group) has element
+``b[e] = exp(j 2 pi (l n1 + 4 m n2) / 32)`` for ``e = 2 n1 + n2``, as in
+section 5.2.2.2.3 with O1 N1 = 32 and O2 N2 = 8. The phase index
+``(l n1 + 4 m n2) mod 32`` reads the cosine table
+``C[k] = floor(2047 cos(2 pi k / 32) + 0.5)``:
+
+.. code-block:: text
+
+   k  0..7   2047  2008  1891  1702  1447  1137   783   399
+   k  8..15     0  -399  -783 -1137 -1447 -1702 -1891 -2008
+   k 16..23 -2047 -2008 -1891 -1702 -1447 -1137  -783  -399
+   k 24..31     0   399   783  1137  1447  1702  1891  2008
+
+and ``b[e] = (C[k], C[(k - 8) mod 32])``. Group index ``g = 4 q1 + q2``, beam
+index in the group ``n = 2 n1' + n2'``.
+
+Projection. For a stored matrix ``m``, layer ``l`` and polarization ``p``, the
+coefficient of beam ``b`` is ``w = sat18(rnd(sum over e of conj(b[e]) v[16p + e], 10))``
+where ``v`` is the layer's eigenvector. The lanes compute it with the
+conjugated beam element as their own operand and the eigenvector element as
+the broadcast, one element a cycle, four beams at a time.
+
+Selection. For every beam of every group the power is
+``P = sum over l < rank and p of |w|^2`` on matrix 19. In each group the four
+largest powers are kept in descending order (a later beam displaces an entry
+only if strictly larger). The group metric is their sum, and the group with
+the largest metric wins (the lower index wins a tie). Its four beams in that
+order are the selected beams ``i`` = 0 to 3, and coefficient ``i`` of a layer
+is beam ``i % 4`` on polarization ``i / 4`` (``i`` = 0 to 7).
+
+Wideband amplitude. For layer ``l`` on matrix 19, ``A_i = |w_i|^2``, and the
+strongest coefficient ``i*`` is the first with the largest ``A_i``. The
+amplitude index ``k1_i`` is ``7 - k`` for the smallest ``k`` in 0 to 6 with
+``A_i * 181 * 2^k >= A_i* * 128``, and 0 if there is none. This rounds the
+amplitude ratio to the nearest level of Table 5.2.2.2.3-2 in the log domain
+(181 / 128 is the square root of 2 to 0.01%), and ``k1_i* = 7``.
+
+Subband amplitude and phase. For layer ``l`` on subband ``s``, with
+``w_i`` the subband coefficients and ``w*`` the coefficient ``i*``:
+
+* ``k2_i = 1`` if ``|w_i|^2 * 181 * 2^(7 - k1_i) >= |w*|^2 * 128``, else 0
+  (Table 5.2.2.2.3-3: 1 is amplitude 1, 0 is the square root of one half).
+* The phase index ``c_i`` (8PSK, Table 5.2.2.2.3 phase ``2 pi c / 8``) is the
+  octant of ``z = w_i conj(w*)``. With ``a = |Re z|``, ``b = |Im z|`` and
+  ``T = 27146``: if ``b * 65536 <= a * T`` then ``c = 0`` for ``Re z >= 0``,
+  else 4; else if ``a * 65536 <= b * T`` then ``c = 2`` for ``Im z >= 0``,
+  else 6; else ``c`` is 1, 3, 5 or 7 for the quadrants (+,+), (-,+), (-,-),
+  (+,-).
+* A coefficient with ``k1_i = 0`` reports ``k2_i = 0`` and ``c_i = 0``.
+  Coefficient ``i*`` reports ``k2 = 1`` and ``c = 0`` as these rules give.
+
+Report words
+------------
+
+The report is ``2 + S`` words of 64 bits, the last with ``m_axis_tlast``.
+Unused bits are zero, and at rank 1 every layer 1 field is zero.
+
+=======  ==========  =====================================================
+Word     Bits        Field
+=======  ==========  =====================================================
+0        1:0         ``q1``
+0        3:2         ``q2``
+0        19:4        selected beams 0 to 3, 4 bits each (``n = 2 n1' + n2'``), beam 0 lowest
+0        20          rank minus 1
+0        25:21       ``S``, the number of subbands
+0        28:26       ``i*`` of layer 0
+0        31:29       ``i*`` of layer 1
+0        47:32       report number (reports completed since core reset, modulo 2^16)
+1        23:0        ``k1`` of layer 0, coefficient ``i`` at bits ``3i+2:3i``
+1        47:24       ``k1`` of layer 1, likewise
+2 + s    31:0        layer 0 of subband ``s``: coefficient ``i`` at bits ``4i+3:4i``, ``k2`` in the lowest bit and ``c`` above it
+2 + s    63:32       layer 1 of subband ``s``, likewise
+=======  ==========  =====================================================
+
+The strongest coefficient's fields are sent at their fixed values; the report
+encoder leaves out what section 5.2.2.2.3 does not report.
+
+Memories
+--------
+
+=================  ====================  =================================================
+Instance           Macro                 Word layout
+=================  ====================  =================================================
+``u_est_buf``      fakeregfile_128x64    address ``64 slot + 2 p + q``: Rx ``2q`` in bits 23:0, Rx ``2q+1`` in 47:24
+``u_cov_sb0/1``    fakeram_256x128       bank ``b`` at ``8c + g``: row ``4g + 2b`` in 63:0, row ``4g + 2b + 1`` in 127:64
+``u_cov_wb0/1``    fakeram_256x128       as the subband banks
+``u_iter``         fakeregfile_64x64     address ``32 h + 16 l + e / 2``: element ``2(e/2)`` in 23:0, the next in 47:24
+``u_eig0`` to 2    fakeram_256x64        as ``u_iter`` at the linear address of the store
+=================  ====================  =================================================
+
+A complex value of 24 bits has I in the low 12 bits and Q in the high 12. A
+covariance entry of 64 bits has I in the low 32. ``h`` is the half of
+``u_iter`` that holds the current iterates; it alternates each step.
+
+The register files and RAMs have the project's own simulation models. They
+overwrite the addressed word on a write, and their read word is unknown after
+an edge at which the enable is low and after a write. Every read result is
+used in the cycle after the read, or kept there by the stall replay below.
+
+Stall
+-----
+
+``hold_in`` is registered at its port (``hold_q``). Two need flags are
+registered where they arise:
+
+* ingress need: the sequencer waits for an estimate slot that is not full yet;
+* egress need: the report packer is producing words and the output FIFO could
+  not take the words that may still arrive before the stall acts.
+
+The stall is the OR of ``hold_q`` and the two flags, with no further register.
+It freezes every pipeline register, lane and macro access of the compute
+pipeline in the next cycle, through the enables of the clock gates and the
+macro wrappers. While the stall is asserted each compute-side macro wrapper
+repeats its last access as a read (enable high, write enable low, the last
+address), so the word read in the cycle before the stall is still on the
+macro's output when the pipeline resumes, and a pending write waits.
+
+The ingress beat register and the estimate buffer's write port are not frozen
+by the stall, so an accepted beat is always written and the ingress need
+clears itself as the slot fills. ``hold_q`` also lowers ``s_axis_tready``. The
+egress FIFO's output side is not frozen either. Under ``hold_q`` it offers no
+new word, and a word already offered stays valid until it is taken.
+
+The stall and the broadcast (an iterate read to every lane's operand register
+in one cycle) are single-cycle paths with no timing exception.
+
+Throughput
+----------
+
+At four lanes a 3-subband, rank-2 report from 12 vectors must finish within
+45,000 cycles, from its first ingress beat to its last egress word, and the
+bound scales as ``45,000 * 4 / LANES``.
+
+=====================================  ==========================================  ===================
+Phase (3 subbands, rank 2, 12 vectors)  Work                                        Cycles at 4 lanes
+=====================================  ==========================================  ===================
+First vector in                        16 beats, four buffer words each            64
+Covariance update                      12 vectors, 8 row groups, 32 columns, 4 Rx  about 13,100
+Wideband add                           3 subbands, 256 addresses, read then write  about 1,600
+Solve                                  4 matrices, at most 8 steps each            about 19,500
+Beam fit                               16 groups of 16 beams, 2 layers, 2 pols     about 4,300
+Coefficients and egress                4 matrices, 4 beams, 2 layers, 2 pols       about 400
+Total, worst case                                                                  about 39,000
+=====================================  ==========================================  ===================
+
+A step is two passes of 256 cycles plus the turnaround, about 600 cycles.

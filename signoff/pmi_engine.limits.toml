@@ -1,0 +1,104 @@
+# Limits of the PMI engine, from the block's specification
+kind = "block"
+kit = "asap7"
+
+# Planned size is about 50,000 placed cells; this ceiling is twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+# M8 and M9 belong to the modem's grid
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# Clocks by mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["apb_clk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# Stream ingress
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Stream egress
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.356]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Hold from the stream switch
+[[timing.port]]
+name = ["hold_in"]
+modes = ["func"]
+input_ns = [0.0, 0.444]
+driver = "BUFx4_ASAP7_75t_L"
+
+# APB
+[[timing.port]]
+name = ["apb_p*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Scan ports in functional mode, and every port in scan shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# Drivers and loads of the remaining ports
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# SRAM power for the drop analysis, the specification's estimates
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x64 = 2.5
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_64x64 = 2.0
+
+# Throughput: a 3-subband, rank-2 report from 12 vectors within 45,000 cycles at four lanes
+[[goal]]
+figure = "report_throughput"
+value = "bench_report_cycles * bench_lanes"
+max = 180000
+
+[[goal]]
+figure = "bench_lanes"
+min = 2
+max = 4
