@@ -137,19 +137,23 @@ Resets
 Each clock has its own reset. Both are asserted asynchronously, and released
 through a two-flop synchronizer in their own domain.
 
-=============  ===========================  =============================================
-Reset          Minimum length               What it clears
-=============  ===========================  =============================================
-``core_rst_n`` 4 ``core_clk`` cycles        the whole engine: report state, both streams'
-                                            handshakes (``s_axis_tready`` and
-                                            ``m_axis_tvalid`` low from the cycle it falls),
-                                            the buffered vectors, the FIFO, status and
-                                            the core side of both handshakes
-``apb_rst_n``  4 ``apb_clk`` cycles         the registers (to their reset values), the
-                                            register side of both handshakes and the
-                                            status copy; ``apb_pready`` is low from the
-                                            cycle it falls
-=============  ===========================  =============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - the whole engine: report state, both streams' handshakes
+       (``s_axis_tready`` and ``m_axis_tvalid`` low from the cycle it falls),
+       the buffered vectors, the FIFO, status and the core side of both
+       handshakes
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - the registers (to their reset values), the register side of both
+       handshakes and the status copy (``apb_pready`` low from the cycle it
+       falls)
 
 No port accepts a transfer while the logic behind it is in reset. After
 ``core_rst_n`` rises, the ingress accepts a beat from the third ``core_clk``

@@ -114,7 +114,9 @@ subband's last vector, and during each wideband add (the exponent of ``W``
 is taken over the add that has just finished). The shift is
 ``s = max(0, n - 15)`` and the lane entry is ``sat16(rnd(x, s))``. A peak part
 of 40,000 gives ``n = 16``, ``s = 1`` and an entry of 20,000. A wideband entry
-saturated at 2^31 - 1 gives ``n = 31``, ``s = 16`` and enters as 32,767.
+saturated at 2^31 - 1 gives ``n = 31``, ``s = 16`` and enters as 32,767. The
+magnitude is exact, so a part of -2^31 (a saturated negative part) gives
+``n = 32`` and ``s = 17``.
 
 Solver
 ------
@@ -163,10 +165,13 @@ shift ``j`` with ``R * 2^j / 2^31`` close to ``1 / sqrt(N)``:
 1. ``k = bl(N)`` and ``j = floor((32 - k) / 2)`` (``j`` may be negative).
 2. ``m = N << 2j`` for ``j >= 0``, else ``m = N >> (-2j)`` (truncating), so
    ``2^30 <= m < 2^32``.
-3. ``R0 = T[m >> 26]``, from the table below (``T[i] = floor(2^18 / sqrt(i + 0.5))``).
-4. ``a = R0 * R0``, ``b = ((m >> 16) * a) >> 14``, ``c = 3 * 2^32 - b``
+3. ``Rt = T[m >> 26]``, from the table below (``T[i] = floor(2^18 / sqrt(i + 0.5))``).
+4. ``a = Rt * Rt``, ``b = ((m >> 16) * a) >> 14``, ``c = 3 * 2^32 - b``
    (negative values become 0).
-5. ``R = min(((R0 * (c >> 16)) >> 18), 65535)``.
+5. ``R = min(((Rt * (c >> 16)) >> 17), 65535)``.
+
+Over ``N`` from 1 to 2^50 - 1 the result lies within 0.04% of ``2^31 / sqrt(m)``
+(the largest error, -0.037%, is at table entry 16).
 
 The table ``T[16]`` to ``T[63]``:
 
@@ -177,8 +182,8 @@ The table ``T[16]`` to ``T[63]``:
    41191 40692 40211 39746 39297 38862 38442 38035 37641 37259 36888 36528
    36179 35839 35509 35187 34875 34570 34273 33984 33702 33427 33158 32896
 
-With ``N`` from 16-bit parts the scaling shift ``20 - j`` lies between 5 and
-29 bits.
+The scaling shift ``20 - j`` lies between 5 and 23 bits for ``N0`` (16-bit
+parts) and between 5 and 29 bits for ``N1``.
 
 Step schedule and turnaround
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +236,9 @@ the broadcast, one element a cycle, four beams at a time.
 Selection. For every beam of every group the power is
 ``P = sum over l < rank and p of |w|^2`` on matrix 19. In each group the four
 largest powers are kept in descending order (a later beam displaces an entry
-only if strictly larger). The group metric is their sum, and the group with
+only if strictly larger). The beams of a group are taken in ascending ``n``,
+and the list starts empty, so the first four beams fill it (the result is a
+stable sort by descending power). The group metric is their sum, and the group with
 the largest metric wins (the lower index wins a tie). Its four beams in that
 order are the selected beams ``i`` = 0 to 3, and coefficient ``i`` of a layer
 is beam ``i % 4`` on polarization ``i / 4`` (``i`` = 0 to 7).
@@ -273,7 +280,7 @@ Word     Bits        Field
 0        25:21       ``S``, the number of subbands
 0        28:26       ``i*`` of layer 0
 0        31:29       ``i*`` of layer 1
-0        47:32       report number (reports completed since core reset, modulo 2^16)
+0        47:32       report number: reports sent since core reset before this one, modulo 2^16 (the first is 0)
 1        23:0        ``k1`` of layer 0, coefficient ``i`` at bits ``3i+2:3i``
 1        47:24       ``k1`` of layer 1, likewise
 2 + s    31:0        layer 0 of subband ``s``: coefficient ``i`` at bits ``4i+3:4i``, ``k2`` in the lowest bit and ``c`` above it
@@ -339,16 +346,16 @@ At four lanes a 3-subband, rank-2 report from 12 vectors must finish within
 45,000 cycles, from its first ingress beat to its last egress word, and the
 bound scales as ``45,000 * 4 / LANES``.
 
-=====================================  ==========================================  ===================
-Phase (3 subbands, rank 2, 12 vectors)  Work                                        Cycles at 4 lanes
-=====================================  ==========================================  ===================
-First vector in                        16 beats, four buffer words each            64
-Covariance update                      12 vectors, 8 row groups, 32 columns, 4 Rx  about 13,100
-Wideband add                           3 subbands, 256 addresses, read then write  about 1,600
-Solve                                  4 matrices, at most 8 steps each            about 19,500
-Beam fit                               16 groups of 16 beams, 2 layers, 2 pols     about 4,300
-Coefficients and egress                4 matrices, 4 beams, 2 layers, 2 pols       about 400
-Total, worst case                                                                  about 39,000
-=====================================  ==========================================  ===================
+========================================  ============================================  ===================
+Phase (3 subbands, rank 2, 12 vectors)    Work                                          Cycles at 4 lanes
+========================================  ============================================  ===================
+First vector in                           16 beats, four buffer words each              64
+Covariance update                         12 vectors, 8 row groups, 32 columns, 4 Rx    about 13,100
+Wideband add                              3 subbands, 256 addresses, read then write    about 1,600
+Solve                                     4 matrices, at most 8 steps each              about 19,500
+Beam fit                                  16 groups of 16 beams, 2 layers, 2 pols       about 4,300
+Coefficients and egress                   4 matrices, 4 beams, 2 layers, 2 pols         about 400
+Total, worst case                                                                       about 39,000
+========================================  ============================================  ===================
 
 A step is two passes of 256 cycles plus the turnaround, about 600 cycles.
