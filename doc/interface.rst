@@ -71,9 +71,10 @@ Egress stream
 The egress is an AXI4-Stream master with the report words of the
 specification, ``2 + S`` words a report, ``m_axis_tlast`` on the last. Once
 ``m_axis_tvalid`` is high it stays high, with the same data, until the word is
-taken (``m_axis_tready`` high at an edge). While ``hold_q`` is high no new
-word is offered: ``m_axis_tvalid`` does not rise, but a word already offered
-stays and can be taken. ``m_axis_tvalid`` is low from the cycle in which
+taken (``m_axis_tready`` high at an edge). A new word is loaded into the
+output register only at an edge at which ``hold_in`` is low, so no new word
+appears while ``hold_q`` is high: ``m_axis_tvalid`` does not rise, but a word
+already offered stays and can be taken. ``m_axis_tvalid`` is low from the cycle in which
 ``core_rst_n`` falls. The sink may hold ``m_axis_tready`` low for any time; the
 engine then stalls and keeps every result.
 
@@ -100,14 +101,16 @@ Address  Name            Access  Reset        Fields
 0x008    ``THRESH``      RW      0x00000040   [19:0] change threshold of the solver
 0x00C    ``STATUS``      RO      0x00000000   [15:0] ``REPORTS``, [16] ``BUSY``, [17] ``FRAMING_ERR``, [18] ``SB_OVERFLOW``
 0x010    ``PERF``        RO      0x00000000   [7:0] ``TURN_MAX``, [11:8] ``STEPS_MAX``
-0x014    ``PARAMS``      RO      0x00000004   [3:0] ``LANES``, the number of MAC lanes built
+0x014    ``PARAMS``      RO      0x00000002   [3:0] ``LANES``, MAC lanes built (2)
 =======  ==============  ======  ===========  ===============================================
 
 * ``REPORTS`` counts reports sent since the core reset, ``BUSY`` is high from
   a report's first accepted beat until its last word is taken. The flags are
   sticky until the core reset.
 * ``TURN_MAX`` is the longest solver turnaround (in core cycles) of the last
-  finished report and ``STEPS_MAX`` its largest step count of one solve.
+  finished report and ``STEPS_MAX`` its largest step count of one solve. A
+  solve of one step has no turnaround, so a report whose solves all stop after
+  one step reads ``TURN_MAX`` as 0.
 * A read of an unlisted address, and any write to a read-only or unlisted
   address, completes with ``apb_pslverr`` high and changes nothing. Reads with
   an error return zero.

@@ -195,7 +195,7 @@ half of ``u_iter``. After the last product of pass 1 the turnaround forms
 ``c``, ``N1``, ``u1`` and the change, two elements a cycle, and writes ``u1``.
 The turnaround is counted from the cycle after the last lane command of pass 1
 to the cycle of the first lane command of the next step (cycles in which the
-stall is asserted are not counted). It must stay at or under 128 cycles; the
+stall is asserted are not counted). A solve of one step has no turnaround. It must stay at or under 128 cycles; the
 largest value in a report is readable in the ``PERF`` register, and the
 testbench checks it after every report.
 
