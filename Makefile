@@ -16,3 +16,10 @@ all: place
 # Testbench, design description and lock, as sign-off runs them
 bench:
 	signoff run signoff/pmi_engine.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Model tests, sign-off's function checks, the flow through placement, equivalence,
+# the early sign-off run on the placed layout and the floorplan check
+ci:
+	python3 -m pytest -q model/test_model.py
+	signoff run signoff/pmi_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) place check_floorplan eqcheck early

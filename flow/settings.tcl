@@ -1,0 +1,66 @@
+# Layout settings of pmi_engine, by stage
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set top pmi_engine
+
+# Corners
+set slow_vts {LVT SLVT}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
+
+# Layers
+# Signals run from M2 to M7. M1 carries only cell pins and rails, and M8 and M9 belong to the modem's grid.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Floorplan
+# The estimate of the architecture's Floorplan section (8,240 um2 of macros and about 7,300 um2 of
+# standard cells at 54%) gave a core of 186 x 155 um. The first synthesis of the RTL measures 9,306 um2 of standard cells once the
+# flops are scan flops and the taps are in, so at the starting utilization of 54% the core takes
+# (9,306 + 8,240) / 0.54 = 32,490 um2, which at 1.2:1 with the long side north is 197.5 x 164.4 um.
+# Sizes snap to whole sites (0.054 um) and rows (0.27 um). The outline is frozen at RTL freeze.
+set site_width 0.054
+set row_height 0.27
+set core_sites 3657
+set core_rows 609
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set core_margin 1.08
+set target_utilization 54.0
+
+# Macros
+# Orientation of each wrapper's macro: pins face the lanes, the beam fit and the operand network
+set macro_orient {
+  u_cov_sb0 MY u_cov_wb0 R0 u_cov_wb1 MY u_cov_sb1 R0
+  u_eig0 R0 u_eig1 R0 u_eig2 R0 u_est_buf MY u_iter R0
+}
+set south_macros {u_cov_sb0 u_cov_wb0 u_cov_wb1 u_cov_sb1}
+# Rows are cut this far around each macro, which is also its keep-out for cells.
+set macro_halo 2.0
+# Soft blockage in front of each macro's pin edge, so that the pins' wires find room.
+set pin_channel_depth 4.0
+
+# Pins
+set north_pin_layer M5
+set west_pin_layer M4
+set north_pin_file $::env(FLOW_DIR)/pins_north.txt
+
+# Power grid
+set rail_pitch 0.54
+set mesh_pitch 5.4
+set strap_pitch 21.6
+set strap_width 0.544
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Scan
+set core_chains 8
+set apb_chains 1
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_leaf_fanout 32
+
+# Placement
+set place_density 0.62
+set utilization_tolerance 4.0

@@ -1,0 +1,35 @@
+# Libraries, corners and wire values shared by every stage
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $::env(NUM_THREADS)
+
+# Technology and cells
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+
+# Slow corner for setup, fast corner for hold; the SRAMs have one typical view, used at both
+define_corners slow fast
+set lib_dir $platform_dir/lib/NLDM
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt $slow_vts {
+    foreach lib [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                      OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                      SEQ_${vt}_${tag}_nldm_220123.lib] {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_$lib
+    }
+  }
+  foreach macro $macro_masters {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# Wire values
+# The platform's clock figure (51 ohm/um) is far above M5's, where the tree's trunks run.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Cells that layout must not add
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*}
