@@ -359,3 +359,100 @@ Total, worst case                                                               
 ========================================  ============================================  ===================
 
 A step is two passes of 256 cycles plus the turnaround, about 600 cycles.
+
+Lane count
+----------
+
+The plan allows two or four lanes and sets the count at the first synthesis
+to the one whose cell count lies nearest the planned 50,000. Both were
+synthesized from commit 8838d2a at the slow corner with the project's
+synthesis script:
+
+=======  ======  =========  ==============
+LANES    Cells   Registers  Area (Liberty)
+=======  ======  =========  ==============
+4        63,226  12,363     17,511 um2
+2        55,507  11,272     16,417 um2
+=======  ======  =========  ==============
+
+We build two lanes. The count is still 11% over the estimate, mostly because
+the solver's product buffer and its two-element datapath are larger than the
+plan assumed (about 35,700 cells in the solver alone). Nothing was cut or
+padded to move the figure. At two lanes, lane ``k`` serves row ``2h + k`` of
+row pair ``h`` (bank ``h % 2``, group ``h / 2``), a pass is 16 row pairs of 32
+columns, and the beam fit takes two beams at a time. The throughput bound is
+then ``45,000 * 4 / 2 = 90,000`` cycles, and the workload run takes 56,984
+(testbench run ``workload``, commit 8838d2a).
+
+Clocks and resets
+-----------------
+
+=============  ============  ===========  ==========
+Clock          Port          ``func``     ``shift``
+=============  ============  ===========  ==========
+``core_clk``   ``core_clk``  0.889 ns     10 ns
+``apb_clk``    ``apb_clk``   5.0 ns       10 ns
+=============  ============  ===========  ==========
+
+The clocks are asynchronous. Only two kinds of path cross between them: the
+two-flop synchronizers (``pmi_sync``) of the handshake requests and
+acknowledges, and data words that the four-phase handshake holds stable until
+the far side has synchronized its request. Each crossing is therefore bounded
+to one period of the receiving clock with no clock relation, rather than cut
+by a clock group.
+
+Every register of the compute pipeline sits behind a ``pmi_clock_gate``
+(81 gates at commit 8838d2a) whose enable includes the inverted stall. The
+stall is the OR of three flops and reaches the gates and the macro wrappers in
+one cycle. Its budget at the slow corner is the period less the uncertainty
+(862 ps) for clock-to-output, the OR, the wire across the block and the gate's
+enable setup, with no exception.
+
+Each reset is asserted asynchronously and released by ``pmi_reset_sync`` (two
+flops in its own clock). A third synchronizer brings the core reset into
+``apb_clk`` for the register side. The logic behind them uses the synchronized
+reset synchronously, so every other flop can be a scan flop. In shift mode
+``scan_mode`` bypasses the synchronizers.
+
+Scan
+----
+
+Synthesis maps every flop to DFFHQN, and the floorplan swaps each one for its
+scan twin (SDFH, which has only an inverted output, so the chains invert).
+Placement stitches eight ``core_clk`` chains of 1,394 or 1,395 flops and one
+``apb_clk`` chain of 113 by location, and ``scan_en`` gets a buffer tree of its
+own. The six flops of the three reset synchronizers are the only flops outside
+the chains, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The first synthesis measures about 9,300 um2 of standard cells once the flops
+are scan flops and the taps are in, and the nine macros take 8,240 um2. At the
+starting utilization of 54% the core takes ``(9,306 + 8,240) / 0.54`` or
+32,490 um2, which at 1.2:1 with the long side north is 197.5 x 164.4 um (3,657
+sites by 609 rows). The plan's estimate of 186 x 155 um started the real
+netlist at 61% instead. The outline is frozen at RTL freeze.
+
+The four covariance banks stand on the south edge, flush with the core, with
+their M4 pins facing inwards: ``u_cov_sb0`` (MY), ``u_cov_wb0`` (R0),
+``u_cov_wb1`` (MY) and ``u_cov_sb1`` (R0), so that both lanes and the operand
+network sit between pin edges. ``u_iter`` sits at the centre of the lanes,
+because its read word must reach every lane's broadcast register in one cycle.
+The three eigenvector RAMs stand in the upper right with their pins west
+toward the beam fit, and the estimate buffer under the ingress pins. Every
+macro has a 2 um halo and a 4 um soft blockage in front of its pin edge.
+
+The north edge carries the ingress, ``hold_in`` and the egress in the stream
+switch's order (the pin file ``flow/pins_north.txt``, written by
+``scripts/pins_north.py``), on M5. The west edge carries APB, both clocks and
+resets and the scan ports on M4. The south and east edges have no ports.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails at the row pitch, an M5 and M6 mesh at 5.4 um and
+M7 straps at 21.6 um, which are the block's supply pins. M8 and M9 belong to
+the modem's grid and are never drawn. The mesh's M5 stripes cross each SRAM's
+M4 supply pins. The static drop is analysed with the block fed over its M7
+pins, and must stay under 2% on each rail.

@@ -38,3 +38,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by placement after the floorplan"
+
+# The sustained workload gives the activity for power and drop
+[power]
+workload = "test=workload"

@@ -1,0 +1,46 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is in ps at the slow
+corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
+8 ps hold uncertainty. Runs before the clock tree use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001_first_synthesis
+     - 8838d2a
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,417 (Liberty, LANES 2)
+   * - 002_placement_outline, plan's outline
+     - 8838d2a
+     - detailed placement
+     - -23.3
+     - -48
+     - not recorded
+     - not run
+     - not run
+     - core 28,830
+   * - 002_placement_outline, measured outline
+     - 39bd5fe
+     - detailed placement
+     - +14.8
+     - 0
+     - -3.7
+     - not run
+     - not run
+     - 17,843 placed, core 32,490
