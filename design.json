@@ -69,8 +69,19 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=hold +seed=1",
+      "+test=rank1",
+      "+test=sb19",
+      "+test=saturation",
+      "+test=threshold",
+      "+test=directed",
+      "+test=flow +seed=2",
+      "+test=resets",
+      "+test=sweep",
+      "+test=apb"
+    ],
+    "seconds": 20
   },
   "spec": "doc/specification.rst",
   "model": "model/pmi_model.py",

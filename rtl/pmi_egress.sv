@@ -102,15 +102,20 @@ module pmi_egress (
     end
   end
 
+  // The output word is cleared in reset, so tlast and tdata are known before the first word.
   pmi_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    {m_axis_tlast, m_axis_tdata} <= entry[read_ptr[PTR_BITS-1:0]];
+    if (!rst_n) begin
+      {m_axis_tlast, m_axis_tdata} <= '0;
+    end else begin
+      {m_axis_tlast, m_axis_tdata} <= entry[read_ptr[PTR_BITS-1:0]];
+    end
   end
 
   assign m_axis_tvalid = out_valid & rst_n;

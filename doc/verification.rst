@@ -1,0 +1,287 @@
+PMI engine verification
+=======================
+
+The top-level testbench ``pmi_engine_tb`` puts ``pmi_engine`` in place as
+``dut`` and works it through its ports only. It was written from the PMI engine
+interface specification and the PMI engine specification, without the RTL. The
+expected report words come from the reference model, which writes them into
+``tests/cases/`` (``make cases``). Every run compares every egress word with
+those files, and a set of port rules is checked in every cycle of every run.
+
+The bench builds with Verilator (``--binary --timing``) and also runs in the
+four-state simulator (see ``tools/``). It needs no DPI, writes no file and
+reaches nothing inside ``dut``.
+
+Testbench
+---------
+
+=========================  ===================================================
+File                       Contents
+=========================  ===================================================
+``tb/pmi_tb_pkg.sv``       register map and reset values, the limits that the
+                           bench checks, the fields of a case configuration
+                           line, and the seeded generator
+``tb/pmi_tb_checker.sv``   ``pmi_tb_checker``: the stream, APB and reset rules,
+                           checked at every clock edge
+``tb/pmi_engine_tb.sv``    ``pmi_engine_tb``: clocks, resets, the ingress
+                           master, the egress sink, the hold source, the APB
+                           master, the scoreboard and the tests
+=========================  ===================================================
+
+The clocks are ``core_clk`` at ``+period_ns`` (0.889 ns unless given) and
+``apb_clk`` at 5 ns, started 1.7 ns late so that the two have no fixed phase.
+Both resets are low from time zero for at least 40 ns. Every input changes on
+the falling edge of its own clock, each reset edge lands a quarter period after
+a rising edge of its clock, and every output is sampled at the rising edge, so
+the design sees clean set-up and hold. ``scan_en``, ``scan_mode`` and
+``scan_in`` stay at zero.
+
+The ingress master takes beats from a queue. It can leave ``s_axis_tvalid``
+low for random stretches (1 to 16 cycles, sometimes 20 to 531), and it drives
+random data on the idle bus so that a beat without valid would show. Once it
+offers a beat it keeps it until it is taken. The egress sink holds
+``m_axis_tready`` high, low, or random with long low stretches (100 to 1,500
+cycles at random, and 500 to 3,000 cycles as the first word of a report is
+offered at half the reports). The hold source drives ``hold_in`` off, high on
+a random quarter of cycles, or as single-cycle pulses every N cycles. All
+random choices come from one seeded generator (``+seed=N``), so a run repeats
+exactly in either simulator.
+
+Case files
+~~~~~~~~~~
+
+A case is four files, ``NAME.in.hex`` (beats), ``NAME.out.hex`` (words),
+``NAME.cfg.hex`` (one line a report: ``THRESH``, ``RANK2``, the expected
+``STEPS_MAX`` and ``S``) and ``NAME.len.hex``. The bench splits the beats into
+reports at the sixteenth beat of each vector that carries
+``s_axis_tuser[1]``, counts their subbands and vectors, and fails if the case
+files disagree with themselves (subband count against ``S``, ``tlast`` on the
+last word of each report).
+
+Before a report starts the bench programs ``CTRL`` and ``THRESH`` from its
+configuration line and reads them back. In back-to-back runs the next report's
+settings are written only after the report before it has taken its snapshot
+(20 ``apb_clk`` cycles after its first vector is taken) and after the report
+before that has finished, because the interface does not say how early a
+queued report asks for its snapshot.
+
+Word 0 carries the number of reports finished since the core reset. The bench
+sends some reports more than once, or after a reset, so it sets that field to
+its own count of reports sent since the last core reset. Every other bit is
+compared as the file gives it.
+
+Checks in every run
+-------------------
+
+==========================================  ==================================================
+Check                                       Rule
+==========================================  ==================================================
+Egress words                                every word taken equals the next expected word,
+                                            ``tlast`` included, and no word comes that is not
+                                            expected
+Egress handshake                            once ``m_axis_tvalid`` is high it stays high with
+                                            the same ``tdata`` and ``tlast`` until taken
+Egress under hold                           ``m_axis_tvalid`` does not rise in a cycle in which
+                                            ``hold_q`` (``hold_in`` at the edge before) is high
+Ingress under hold                          ``s_axis_tready`` is low in every cycle in which
+                                            ``hold_q`` is high
+Ingress master                              the bench keeps each offered beat unchanged until it
+                                            is taken
+Known values                                ``s_axis_tready`` and ``m_axis_tvalid`` are never
+                                            unknown after reset, ``m_axis_tdata`` and
+                                            ``m_axis_tlast`` never while ``m_axis_tvalid`` is
+                                            high, and the APB outputs never in an access
+Core reset                                  ``s_axis_tready`` and ``m_axis_tvalid`` are low from
+                                            the moment ``core_rst_n`` falls, at every edge while
+                                            it is low, and at the first two edges after it rises
+APB reset                                   ``apb_pready`` is low from the moment ``apb_rst_n``
+                                            falls, at every edge while it is low, and at the
+                                            first two edges after it rises
+APB timing                                  an access out of reset takes no wait state
+Status after every report                   20 ``apb_clk`` cycles after the last word is taken,
+                                            ``STATUS.REPORTS`` equals the reports sent since the
+                                            core reset, ``BUSY`` is low when no report is open,
+                                            ``FRAMING_ERR`` and ``SB_OVERFLOW`` are what the
+                                            beats sent since the core reset call for, and unused
+                                            bits are zero
+Performance after every report              ``PERF.TURN_MAX`` is at most 128, and at least 1
+                                            when a solve took more than one step;
+                                            ``STEPS_MAX`` equals the value in the case file
+Lane count                                  ``PARAMS.LANES`` is 2 or 4, and every cycle budget
+                                            below scales with it
+Watchdog                                    a report not finished within its budget fails the
+                                            run, and so does a run past 3,000,000 core cycles
+==========================================  ==================================================
+
+The budget of a report is ``20,000 + 1,500 V + 6,000 (S + 1)`` cycles for
+``V`` vectors and ``S`` subbands at four lanes, twice that at two lanes, and
+three times that again under hold, gaps or back-pressure. It is far above the
+throughput table of the PMI engine specification, section Throughput, so it
+only catches a hang.
+
+A run ends with ``BENCH PASS`` when no check failed, or with ``BENCH FAIL``,
+the error count and the first error, followed by a fatal stop.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - What it does and shows
+     - Design review case
+   * - ``workload``
+     - The 3-subband, rank-2, 12-vector report at full ingress rate, the egress
+       always ready and no hold, then nothing. Prints ``FIGURE report_cycles``
+       (first beat taken to the ``tlast`` word taken) and ``FIGURE lanes``
+       (from ``PARAMS``), and fails if ``report_cycles * lanes`` exceeds
+       180,000. It is the power workload.
+     - stall flags of the wrong sense (the report must finish with no traffic
+       after it), covariance update throughput
+   * - ``hold``
+     - The workload report three times: with ``hold_in`` high on a seeded
+       random quarter of the cycles, then single-cycle pulses every 7 cycles,
+       then every 11, so that a stall lands in the cycle after every kind of
+       macro read. Bit-exact each time.
+     - stall replay after a macro read, egress under hold
+   * - ``rank1``
+     - Four subbands at rank 1.
+     - none in particular
+   * - ``sb19``
+     - Nineteen subbands under random egress back-pressure, then the same
+       report with two more subbands after the nineteenth, which must give the
+       same words and set ``SB_OVERFLOW``.
+     - none in particular
+   * - ``saturation``
+     - A 40,000 peak entry, 70 full-scale vectors in a subband and a saturated
+       wideband matrix.
+     - block exponent of a peak entry and of a saturated entry, subband
+       saturation
+   * - ``threshold``
+     - The same channels at ``THRESH`` = 2^20 - 1 (one step a solve) and at 0
+       (the eight-step cap), with ``STEPS_MAX`` checked against the case file.
+     - none in particular
+   * - ``directed``
+     - A muted subband and the two-port ``h = (1, j)`` cross terms, then a
+       short report whose first vector has ``tlast`` on beat 4 and not on beat
+       16, which must give the same words and set ``FRAMING_ERR``.
+     - conjugate covariance, cross terms, zero norm of a muted subband
+   * - ``flow``
+     - Three reports back to back with different settings, random ingress gaps
+       inside vectors, random data on the idle bus, random ``tuser`` on beats
+       other than the sixteenth, and egress back-pressure with long stretches.
+     - ingress stall that froze the buffer, egress back-pressure, stall flags
+       of the wrong sense
+   * - ``resets``
+     - Each reset alone in mid-traffic and both together, at their minimum
+       lengths (see below).
+     - core reset alone and the configuration, cut stream
+   * - ``sweep``
+     - A core reset of minimum length started at each core cycle from 52 to 123
+       after the first beat of a report, each followed by a clean report that
+       must match.
+     - core reset alone and the configuration
+   * - ``apb``
+     - Register access and errors, status reads during a core reset, a write
+       during a report, and a core reset alone mid-report followed by a report
+       under ``THRESH`` = 5 at rank 1.
+     - core reset alone and the configuration
+
+The solver turnaround case of the first review is covered by the
+``TURN_MAX`` check after every report of every run, and the AXI4-Stream cases
+by the stream checks of every run. The lane count case is covered by the
+throughput goal, which the ``workload`` figures feed.
+
+Resets
+~~~~~~
+
+The interface specification, section Resets, gives each reset a minimum of 4
+cycles of its own clock and says that no port takes a transfer while the logic
+behind it is in reset. A reset ends when its two-flop synchronizer releases,
+two edges after the pin rises, so "the first cycle after a reset" is the
+earliest cycle in which the interface lets a transfer start. The ``resets`` run
+goes through these phases, and every report in it must match:
+
+#. A core reset alone while the ingress is halfway through a vector. An
+   ingress beat is offered in the first cycle after ``core_rst_n`` rises and
+   must be taken at exactly the third edge.
+#. A core reset alone of 4 cycles while the report is in the solver. No word
+   of it may appear afterwards, ``CTRL`` and ``THRESH`` keep their programmed
+   values, and the next report matches.
+#. A core reset alone of 4 cycles while the egress holds an offered word under
+   back-pressure. ``m_axis_tvalid`` must fall with the reset and the word must
+   never come.
+#. An APB reset alone of 4 cycles in the access phase of a read, during a
+   report at rank 1 and ``THRESH`` = 5. The report finishes on its snapshot,
+   the registers read their reset values, and the first access has its set-up
+   phase at the third ``apb_clk`` edge after the release and completes without
+   a wait state.
+#. An APB reset held while the core waits for its snapshot, with non-reset
+   settings programmed before it and a write to ``THRESH`` attempted during
+   it. The write must not complete, and the report must run on the reset values.
+#. Both resets together at their minimum lengths in mid-report. The registers
+   return to their reset values and the next report matches.
+
+The ``sweep`` run covers a core reset in each cycle of the snapshot handshake
+and of the status handshake. A write swept over the report start showed the
+snapshot copy at about 82 core cycles after the first beat, so the handshake
+runs from about cycle 64 to about cycle 115, and the status handshake, which
+repeats about every 50 core cycles, goes through all its phases in the
+window. The cut report runs on other settings (the opposite rank and another
+threshold) than the clean report after it, so a stale snapshot would show in
+the clean report's words.
+
+The random start state that the resets must also clear comes from the
+simulators: Verilator starts every register at a random value, and the
+four-state simulator starts them unknown. The gate-level runs of sign-off add
+random and all-ones starts.
+
+Results
+-------
+
+Results on the RTL as first complete (LANES = 2), in Verilator. All runs give
+the same verdicts in the four-state simulator.
+
+===================  ========  ==================================  ======
+Run                  Result    Report cycles                       CPU s
+===================  ========  ==================================  ======
+``workload``         pass      56,984 (113,968 lane-cycles)        0.3
+``hold``             pass      75,972, 66,468 and 62,674           0.8
+``rank1``            pass      35,838                              0.2
+``sb19``             pass      164,256 and 162,830                 1.2
+``saturation``       pass      1,283,825                           4.7
+``threshold``        pass      21,702 and 58,422                   0.3
+``directed``         pass      53,566 and 16,897                   0.3
+``flow``             pass      three reports back to back          0.6
+``resets``           fail      every report matched                0.8
+``sweep``            pass      72 resets, 72 clean reports         5.0
+``apb``              fail      every report matched                0.3
+===================  ========  ==================================  ======
+
+All runs take 16 to 23 s of CPU time together. ``TURN_MAX`` is 81 in every
+report that has a multi-step solve.
+
+Mutation testing on the nine passing runs caught 26 of 30 mutants drawn over
+all modules and 17 of 20 in control logic. The survivors sit in the beam fit's
+serial path, in the solver (bit 36 of a square, one bit of the seed word and
+the reset of a lane's valid) and in the lowest bit of the cosine table. They
+call for case data that reaches them rather than for another port check.
+
+The ``resets`` and ``apb`` runs fail on one check. ``PARAMS`` reads
+0x00000002 where the interface specification, section Registers, gives the
+reset value 0x00000004. The engine is built with two lanes, so the document
+or the build has to change. The failure stays in the list until then.
+
+Not checked
+-----------
+
+* A register write in the very ``apb_clk`` cycle of the snapshot copy. The
+  copy cycle is not visible at the ports, so the order of that write against
+  the copy is not pinned down.
+* ``m_axis_tdata`` and ``m_axis_tlast`` while ``m_axis_tvalid`` is low.
+  AXI4-Stream leaves them free, and the four-state runs show them unknown
+  after reset until the first word.
+* An APB reset in each cycle of a handshake (only the core reset is swept).
+* Scan shift, which has its own simulation.
