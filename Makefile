@@ -7,6 +7,8 @@ BUILD ?= build
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include tools/scan.mk
+-include tools/sim.mk
 -include model/model.mk
 
 .PHONY: all bench ci signoff

@@ -285,3 +285,100 @@ Not checked
   after reset until the first word.
 * An APB reset in each cycle of a handshake (only the core reset is swept).
 * Scan shift, which has its own simulation.
+
+Scan shift
+----------
+
+The chains exist only after placement, so the shift simulation runs a netlist
+of the block rather than the RTL. ``make scan_sim`` takes the placed netlist
+(``build/place/3_place.v``) unless ``SCAN_NETLIST`` names another, for example
+``make scan_sim SCAN_NETLIST=build/final/pmi_engine.v`` for the routed one.
+The expected chains come from the stitch report in the placement log
+(``SCAN_STITCH_LOG``, ``build/place/place.log`` by default).
+
+The testbench ``pmi_scan_tb`` (``tests/scan/pmi_scan_tb.sv``) holds
+``scan_mode`` and ``scan_en`` at 1, both resets high and every other input at
+0, and runs both clocks at 10 ns, ``apb_clk`` 3 ns behind ``core_clk``. The
+netlist runs in the four-state simulator with the kit's cell models, read from
+the platform, and the project's models of the clock gate and the memories in
+``rtl/sim``. Every flop starts unknown.
+
+Each chain is fed its own sequence from a 32-bit LFSR, so that two chains
+that are joined or crossed can be told apart. A bit is driven at the falling
+edge of the chain's clock and ``scan_out`` is sampled 4 ns later, just before
+the next rising edge, so a chain of N flops returns bit t at sample t + N.
+Every chain shifts for the longest chain plus 256 cycles (1,651 cycles). The
+measured length is the smallest delay at which the output equals the input, or
+its complement, in every sample from there to the end, and the polarity tells
+which of the two matched. An unknown sample rules a delay out. At least 64
+samples must match, so a chain up to 192 flops too long is still measured.
+
+The expected length is the one in the stitch report. The expected polarity is
+taken from the netlist, because every SDFH inverts and repair can add inverter
+pairs to a chain. ``scripts/scan_chains.py`` traces each chain from
+``scan_out[k]`` back to ``scan_in[k]`` through the QN and SI pins of the scan
+flops, buffers and inverters, and the polarity is the parity of the inverting
+stages it counts. A chain passes when both the measured length and the measured
+polarity equal the expected ones. The trace also fails the run by itself when
+a chain is open or runs into another cell, when its flop count or its first
+and last flop differ from the stitch report, when a scan flop is on no chain or
+on two, and when the flops off the chains are not exactly the six of the reset
+synchronizers.
+
+The platform has Verilog for its RVT cells only. The script writes wrappers
+under the LVT and SLVT names into ``build/scan_sim/``, each of which
+instantiates the RVT model. The wrappers of sequential cells delay the output
+by 10 ps, so that a flop behind a deeper branch of the clock tree or behind a
+clock gate still samples the old value of the flop before it. Runs with zero
+delay passed as well, and the delay only keeps the result independent of the
+simulator's order of events.
+
+Results
+~~~~~~~
+
+``make BUILD=build/scan scan_sim`` on the placed netlist
+``build/scan/place/3_place.v`` passed in 5 s (trace and simulation).
+
+=====  ============  ===========  =========  ========  ========  ======
+Chain  Clock         Stitched     Inverting  Measured  Polarity  Result
+=====  ============  ===========  =========  ========  ========  ======
+0-6    ``core_clk``  1,394 each   1,394      1,394     true      pass
+7      ``core_clk``  1,395        1,395      1,395     inverted  pass
+8      ``apb_clk``   113          113        113       inverted  pass
+=====  ============  ===========  =========  ========  ========  ======
+
+The trace found all 11,266 scan flops on the chains and the six synchronizer
+flops off them, and no chain gave an unknown sample after its length. The same
+run on a netlist written from the clock-tree stage (``4_cts.odb``) also passed
+with the same lengths and polarities. Repair had put 2 to 32 inverters, always
+in pairs, on each ``core_clk`` chain there.
+
+Each of these copies of the placed netlist made ``make scan_sim`` fail:
+
+=========================================  ==================================  ===================================
+Fault                                      Trace                               Simulation
+=========================================  ==================================  ===================================
+SI of the 701st flop of chain 3 left open  chain 3 has an open input           chain 3 shows no pattern, and 257
+                                                                               unknown samples after 1,394
+Flop 501 of chain 5 bypassed               1,393 flops traced, 1,394 stitched  chain 5 measures 1,393
+Outputs of chains 0 and 1 crossed          each reaches the other's            chains 0 and 1 show no pattern
+                                           ``scan_in``
+SE of one flop on chain 4 tied low         passes                              chain 4 shows no pattern
+=========================================  ==================================  ===================================
+
+The last case shows what the simulation adds to the trace: a flop that does
+not take SI in shift mode looks like a sound chain in the netlist.
+
+Not checked
+~~~~~~~~~~~
+
+* Capture (``scan_en`` low in scan mode) and the path from D through a scan
+  flop.
+* Shift timing. The models have no delays besides the 10 ps, and the shift
+  constraints are for static timing.
+* The order of flops inside a chain. Two flops swapped within a chain keep its
+  length and polarity.
+* The reset bypass. Scan flops have no reset, so the shift does not depend on
+  it.
+* A run in Verilator. The testbench runs in the four-state simulator only.
+* The routed netlist, which did not exist at the time of this run.
