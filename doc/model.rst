@@ -93,7 +93,7 @@ sb19          19 x 1                      2          64           3 to 6        
 flow          2 x 2, three reports        2, 1, 2    64, 300, 16  7 4 4, 2 2 2, 6 8 7               (0, 0), (3, 2), (1, 1)
 saturation    9 subbands, 561 vectors     2          64           7 5 8 8 8 8 7 5 8 8               (0, 0): 5 2 6 12
 threshold     2 x 2, two reports          2          2^20 - 1, 0  1 1 1, then 8 8 8                 (2, 3): 9 0 6 11
-directed      4 x 2                       2          64           7 1 3 7 5                         (1, 1): 5 12 9 11
+directed      4 x 2, then 4 x 1           2, 2       64, 64       7 1 3 7 5, 6 8 8 1 8              (1, 1): 5 12 9 11, (2, 1): 10 4 13 7
 resets        1 x 1                       2          64           4 1                               (3, 3): 10 5 2 14
 apb           2 x 1                       1          5            2 2 3                             (0, 1): 14 3 6 4
 ============  ==========================  =========  ===========  ================================  =================================
@@ -117,6 +117,13 @@ what they check:
   ``h[r][1] = j h[r][0]``. The strongest path is on ``m = 5``, where this
   subband has a large coefficient, and its coefficients on ``m = 1`` lie at
   -90 degrees, so the report carries phase index 6 next to 0.
+  Its second report has one subband with three paths of group (2, 1), then one
+  subband for each path alone, without noise. In those three subbands the
+  coefficients of the other selected beams are exactly 0, and a change of one
+  unit, such as a wrong last bit in the cosine table, moves their phase index.
+  The last path is orthogonal to both iterates that its subband starts from, so
+  both norms are zero and the subband keeps the eigenvectors of the one before
+  it after one step, as the zero-norm rule of the specification says.
 
 Tests
 -----
@@ -175,9 +182,12 @@ columns still lie in the span of ``conj(h[r])``, so the iterates find the right
 subspace and the power stays high.
 
 The generator's summary gives the same figures for every case. Layer 0
-reaches 0.93 or more in 40 of the 51 subbands that have a figure (the muted
+reaches 0.93 or more in 40 of the 55 subbands that have a figure (the muted
 subband of ``directed`` has none). Below that are eight subbands of ``sb19``
 (0.63 to 0.91, where a single vector favours a path that is weak in the
 wideband, and ``k1`` is a wideband field), two ``threshold`` subbands (0.81
-after one step from the seeds, and 0.88), and subband 2 of ``directed`` (0.10,
-a channel on two ports that no selected beam matches well).
+after one step from the seeds, and 0.88), subband 2 of ``directed`` (0.10,
+a channel on two ports that no selected beam matches well), and the four
+subbands of its second report (0.01 to 0.57). There each subband carries one
+path alone, or all three, while the wideband amplitudes weight the three paths
+as the whole report sees them.

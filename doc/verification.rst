@@ -9,8 +9,10 @@ expected report words come from the reference model, which writes them into
 those files, and a set of port rules is checked in every cycle of every run.
 
 The bench builds with Verilator (``--binary --timing``) and also runs in the
-four-state simulator (see ``tools/``). It needs no DPI, writes no file and
-reaches nothing inside ``dut``.
+four-state simulator (``make sim TEST=NAME``, or ``make sim_all`` for every
+run, see ``tools/``). It needs no DPI, writes no file and reaches nothing inside
+``dut``. A second, small testbench checks in the four-state simulator that no
+control output is unknown after reset (``make xcheck``).
 
 Testbench
 ---------
@@ -165,8 +167,10 @@ Runs
      - none in particular
    * - ``directed``
      - A muted subband and the two-port ``h = (1, j)`` cross terms, then a
-       short report whose first vector has ``tlast`` on beat 4 and not on beat
-       16, which must give the same words and set ``FRAMING_ERR``.
+       report whose subbands carry each path alone and without noise, so that
+       the coefficients of the other beams are zero. Last, a short
+       report whose first vector has ``tlast`` on beat 4 and not on beat 16,
+       which must give the same words and set ``FRAMING_ERR``.
      - conjugate covariance, cross terms, zero norm of a muted subband
    * - ``flow``
      - Three reports back to back with different settings, random ingress gaps
@@ -241,38 +245,173 @@ random and all-ones starts.
 Results
 -------
 
-Results on the RTL as first complete (LANES = 2), in Verilator. All runs give
-the same verdicts in the four-state simulator.
+Results on the RTL of commit 1d6ed9c (LANES = 2) with the case files of the
+current generator, in Verilator as sign-off runs them (``signoff run
+signoff/pmi_engine.toml --only lock,design,bench``). Every run also passes in
+the four-state simulator (``make sim_all``, 46 s for all eleven).
 
 ===================  ========  ==================================  ======
 Run                  Result    Report cycles                       CPU s
 ===================  ========  ==================================  ======
-``workload``         pass      56,984 (113,968 lane-cycles)        0.3
-``hold``             pass      75,972, 66,468 and 62,674           0.8
-``rank1``            pass      35,838                              0.2
-``sb19``             pass      164,256 and 162,830                 1.2
-``saturation``       pass      1,283,825                           4.7
-``threshold``        pass      21,702 and 58,422                   0.3
-``directed``         pass      53,566 and 16,897                   0.3
-``flow``             pass      three reports back to back          0.6
-``resets``           fail      every report matched                0.8
-``sweep``            pass      72 resets, 72 clean reports         5.0
-``apb``              fail      every report matched                0.3
+``workload``         pass      56,984 (113,968 lane-cycles)        0.5
+``hold``             pass      75,972, 66,468 and 62,674           1.2
+``rank1``            pass      35,838                              0.3
+``sb19``             pass      163,874 and 162,829                 1.4
+``saturation``       pass      1,283,825                           5.3
+``threshold``        pass      21,702 and 58,422                   0.5
+``directed``         pass      53,566, 78,744 and 16,897           1.0
+``flow``             pass      36,800, 41,447 and 55,637           0.7
+``resets``           pass      six reports, 16,897 to 17,524       1.0
+``sweep``            pass      72 resets, 72 clean reports         5.4
+``apb``              pass      17,524 and 16,897                   0.3
 ===================  ========  ==================================  ======
 
-All runs take 16 to 23 s of CPU time together. ``TURN_MAX`` is 81 in every
-report that has a multi-step solve.
+Sign-off's bench check passes 15 of 15 items, and the runs take 17.5 s of
+simulation together. ``TURN_MAX`` is 81 in every report that has a multi-step
+solve.
 
-Mutation testing on the nine passing runs caught 26 of 30 mutants drawn over
-all modules and 17 of 20 in control logic. The survivors sit in the beam fit's
-serial path, in the solver (bit 36 of a square, one bit of the seed word and
-the reset of a lane's valid) and in the lowest bit of the cosine table. They
-call for case data that reaches them rather than for another port check.
+The first version of this plan listed ``resets`` and ``apb`` as failing,
+because ``PARAMS`` read 0x00000002 against a documented reset value of
+0x00000004. The interface specification now gives 0x00000002, the value of
+the two lanes that are built, and the bench expects it.
 
-The ``resets`` and ``apb`` runs fail on one check. ``PARAMS`` reads
-0x00000002 where the interface specification, section Registers, gives the
-reset value 0x00000004. The engine is built with two lanes, so the document
-or the build has to change. The failure stays in the list until then.
+Four-state reset check
+----------------------
+
+``pmi_xcheck_tb`` (``tests/xcheck/pmi_xcheck_tb.sv``) is a testbench of its
+own, outside sign-off's runs, and ``make xcheck`` runs it in the four-state
+simulator, where every register and net starts unknown. It holds both resets
+from time zero and releases them separately (core after 10 cycles, APB after
+8). It then sends the 16 beats of case ``resets`` with random gaps, and drives
+``s_axis_tdata``, ``s_axis_tuser`` and ``s_axis_tlast`` unknown between beats.
+``hold_in`` is high on a random eighth of the cycles and ``m_axis_tready`` low
+on a random quarter, and the APB master reads every register, writes
+``THRESH``, reads an unlisted address and writes ``ID``. After that report, both
+resets fall together for 4 ``apb_clk`` cycles in the middle of a second
+report, and a third report runs after the same register traffic.
+
+From the release of each reset to the end of the run, these outputs are
+checked at every rising edge of their clock:
+
+=================================  =============================================
+Output                             Must be known
+=================================  =============================================
+``s_axis_tready``                  always
+``m_axis_tvalid``                  always
+``m_axis_tlast``                   always
+``m_axis_tdata``                   while ``m_axis_tvalid`` is high
+``apb_pready``, ``apb_pslverr``    always
+``apb_prdata``                     in an access that completes
+=================================  =============================================
+
+The run ends with ``XCHECK PASS`` or with ``XCHECK FAIL``, the error count and
+the first error, and a fatal stop, so the simulator exits 1. A watchdog ends a
+run that passes 600,000 core cycles.
+
+On the RTL it passes in about 1 s::
+
+   XCHECK PASS 39224 core cycles checked, 6 words
+   xcheck: simulator exit 0
+
+To show that it fails on a bad design, it was run on a copy of the RTL in which
+the reset of ``out_valid`` in ``pmi_egress`` (the flop behind
+``m_axis_tvalid``) was taken out, with ``RTL_FILES`` pointing at the copy::
+
+   ERROR 11.112 ns cycle 12: m_axis_tvalid is x
+   XCHECK FAIL 399 errors, first: m_axis_tvalid is x
+   xcheck: simulator exit 1
+
+``m_axis_tvalid`` is unknown from the first edge after the release, and
+``make xcheck`` fails.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and
+the benches must catch 26 and 14 of them. The draw follows the text of the RTL,
+which has not changed, so every run below saw the same mutants.
+
+=============================================  ==================  ==============
+Run                                            All modules         Control logic
+=============================================  ==================  ==============
+Case files of commit 1d6ed9c                   26 of 30            17 of 20
+Second report in ``directed``                  27 of 30            17 of 20
+=============================================  ==================  ==============
+
+Both runs are ``signoff run signoff/pmi_engine.toml --only
+lock,design,bench,mutants`` (the first with ``coverage`` in place of the first
+three). One mutant of the all-modules draw was proved equivalent and replaced
+in both. Sign-off's proof gave up on the six survivors below within its
+time, because their cone reaches across the whole engine, so it still counts
+them as survivors.
+
+=======  ================================  ================================================  ==============
+Mutant   Place                             Change                                            Result
+=======  ================================  ================================================  ==============
+2        ``pmi_beam_fit.sv:725``           bit 31 of ``5 * mag_im`` stuck at 0               cannot show
+16       ``pmi_solver_multiply.sv:42``     bit 36 of the square of ``w_re[0]`` stuck at 0    cannot show
+22       ``pmi_cos_table.sv:12``           bit 0 of lane 0's ``conj_re`` inverted            caught
+29       ``pmi_beam_fit.sv:483``           ``serial_slot[1]`` inverted in the idle hold      cannot show
+91       ``pmi_solver.sv:158``             ``seed_word[3]`` inverted at the flop             cannot show
+94       ``pmi_solver.sv:395``             reset of the solver's ``valid`` lost              cannot show
+109      ``pmi_beam_fit.sv:496``           load of ``strongest_im`` without busy and slot    cannot show
+=======  ================================  ================================================  ==============
+
+Mutant 22 is now caught. Inverting the lowest bit of lane 0's cosine adds or
+takes 1 from the real part of every beam element on that lane, which moves a
+coefficient by about one unit. Every decision in the old cases had more margin
+than that. The second report of ``directed`` has subbands that carry one path
+alone and without noise. The coefficients of the other selected beams are then
+exactly 0, which gives phase index 0, and the mutant makes them one unit, which
+gives another index. The model with the same bit inverted on lane 0's beams changes
+words 3 to 5 of that report, and sign-off's run fails in ``directed``::
+
+   case directed report 1 word 3: expected 0030001000110111 tlast 0, got 00300a1400110111 tlast 0
+
+The other six can change no output for any input that the ports can give, so
+no test can catch them. The reasons follow.
+
+* Mutant 2. ``mag_im`` is ``|Im z|`` for ``z = w_i conj(w*)`` in the slot that
+  sets the phase index, the only slot whose ``near_imag`` is used. The eight
+  coefficients of a layer are projections of one eigenvector, of norm 2048
+  (at most 2053 after rounding), on eight beams that are orthogonal up to the
+  rounding of the cosine table. The largest eigenvalue of the Gram matrix of
+  any four beams of a group is 67,060,776, 1.0003 times ``16 * 2047^2``, so the
+  sum of ``|w|^2`` over a layer is at most ``67,060,776 * 2053^2 / 2^20``, or
+  2.70e8, and ``|Im z| <= (|w_i|^2 + |w*|^2) / 2`` stays under 1.35e8. Five
+  times that is under 6.8e8, far below 2^31 (2.15e9), so bit 31 of
+  ``5 * mag_im`` is always 0. The largest ``|Im z|`` over all cases is
+  124,118,775.
+* Mutant 16. The squares feed ``N0`` and ``N1``. In the z0 sweep the operand is
+  a 16-bit part. In the v sweep it is a part of ``v = z1 - e``, where ``e`` is
+  the projection of ``z1`` on ``u0`` up to rounding, so a part of ``v`` is at
+  most ``(|z1[i]| + |z1|) / 2``, about 154,000 for 16-bit parts of ``z1``. Its
+  square is below 2.4e10, under 2^35, and bit 36 is always 0. The largest part
+  of ``v`` over all cases is 32,800.
+* Mutant 29. The inverted bit is the value that ``serial_slot`` holds while
+  the serializer is idle, so the slot alternates between POWER and IMAG then.
+  No item is valid in those cycles, the lane count is 0 so no finish flag is
+  set, and ``real_hold`` loads only in a REAL slot, which the alternation never
+  gives. The next lane result restarts the slot at POWER.
+* Mutant 91. Every reader of ``seed_word`` (the counter's adder, the end test,
+  the address and the compare that writes 2047) sees the same inverted bit.
+  The seed phase still lasts 32 cycles and ends on 31, and writes each word of
+  the half once with its right value, only in another order (8, 1, 10, 3 and
+  so on). The first step reads ``u_iter`` after the last seed write either way.
+* Mutant 94. While a reset holds, the sweep sequencer is idle, so ``issue`` is
+  0 and ``valid`` shifts in zeros for at least six edges (four at the pin and
+  two in the synchronizer). Only ``valid[6]`` and ``valid[7]`` can still be
+  high after the release, for one or two cycles. They enable the accumulation
+  of the norm, the inner product and the change, each of which is cleared by
+  the first issue of its next sweep before it is read, and no write, since
+  ``write_u`` takes ``valid[5]``.
+* Mutant 109. The load of ``strongest_im`` also fires in the REAL and IMAG
+  slots of lane 0, in idle cycles and at the edge of a new result, whenever
+  the batch is the first subband batch of a layer. ``w_im`` changes only
+  together with the batch, so each extra load writes the value the register
+  already holds. After a core reset that leaves a stale first batch, the loads
+  during the next report's search for ``i*`` are overwritten in the POWER slot
+  of the next first batch, one cycle before a REAL slot reads the register.
 
 Not checked
 -----------
@@ -280,9 +419,13 @@ Not checked
 * A register write in the very ``apb_clk`` cycle of the snapshot copy. The
   copy cycle is not visible at the ports, so the order of that write against
   the copy is not pinned down.
-* ``m_axis_tdata`` and ``m_axis_tlast`` while ``m_axis_tvalid`` is low.
-  AXI4-Stream leaves them free, and the four-state runs show them unknown
-  after reset until the first word.
+* ``m_axis_tdata`` while ``m_axis_tvalid`` is low. AXI4-Stream leaves it
+  free. ``m_axis_tlast`` is checked by the four-state reset check in every
+  cycle.
+* The four-state reset check runs in the four-state simulator only, because
+  Verilator has no unknown values. It starts from unknown, not from random or
+  all-ones states, which are left to sign-off's gate-level runs.
+* The six mutants above that no input can reach.
 * An APB reset in each cycle of a handshake (only the core reset is swept).
 * Scan shift, which has its own simulation.
 

@@ -119,7 +119,14 @@ def directed():
 
     muted = [[[(0, 0)] * 32 for _ in range(4)] for _ in range(2)]
     subbands = [paths.subbands(1, 2)[0], muted, cross, paths.subbands(1, 2)[0]]
-    return [Report(subbands, True, 64, paths)]
+
+    # Second report: three paths together, then each path alone and without noise.
+    # The other selected beams then have coefficients of exactly zero, so a change of
+    # one unit in any beam element moves their phase indices.
+    joint = channels.Paths(rng, 2, 1, [4, 13, 10], [1.0, 0.5, 0.3])
+    alone = [channels.Paths(rng, 2, 1, [n], [1.0], noise=0.0) for n in joint.beams]
+    single_paths = joint.subbands(1, 1) + [p.subbands(1, 1)[0] for p in alone]
+    return [Report(subbands, True, 64, paths), Report(single_paths, True, 64, joint)]
 
 
 def resets():
