@@ -176,6 +176,10 @@ Runs
      - Three reports back to back with different settings, random ingress gaps
        inside vectors, random data on the idle bus, random ``tuser`` on beats
        other than the sixteenth, and egress back-pressure with long stretches.
+       The source also pauses for 4,000 cycles after the tenth beat of every
+       third vector, so the sequencer waits on a half-filled slot with the
+       ingress need asserted. A copy of the RTL whose estimate buffer writes
+       wait on the stall fails this run at report 0, word 0.
      - ingress stall that froze the buffer, egress back-pressure, stall flags
        of the wrong sense
    * - ``resets``
@@ -260,7 +264,7 @@ Run                  Result    Report cycles                       CPU s
 ``saturation``       pass      1,283,825                           5.3
 ``threshold``        pass      21,702 and 58,422                   0.5
 ``directed``         pass      53,566, 78,744 and 16,897           1.0
-``flow``             pass      36,800, 41,447 and 55,637           0.7
+``flow``             pass      38,506, 43,023 and 53,624           0.8
 ``resets``           pass      six reports, 16,897 to 17,524       1.0
 ``sweep``            pass      72 resets, 72 clean reports         5.4
 ``apb``              pass      17,524 and 16,897                   0.3

@@ -346,6 +346,11 @@ module pmi_engine_tb;
             gap = 20 + int'(state[16:8]);
           else if (state[7:0] < 8'd90)
             gap = 1 + int'(state[11:8]);
+
+          // The source pauses after the tenth beat of every third vector, for longer than the
+          // engine takes to process a vector, so that the sequencer waits on a half-filled slot.
+          if (beats_accepted % 48 == 26)
+            gap = 4000;
         end
       end
       if (gap > 0) begin
