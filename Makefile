@@ -25,3 +25,8 @@ ci:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/pmi_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) place check_floorplan eqcheck early
+
+# Layout from RTL to the ECO's GDS, the hand-off views and the picture, then the whole sign-off
+signoff:
+	$(MAKE) signoff_layout
+	signoff run signoff/pmi_engine.toml --out $(BUILD)/signoff/pmi_engine

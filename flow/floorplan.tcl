@@ -12,6 +12,9 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
+set m4 [[ord::get_db_tech] findLayer M4]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $m4]
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset $m4_track_offset -y_pitch $m4_track_pitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source $::env(FLOW_DIR)/macros.tcl

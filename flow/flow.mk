@@ -10,16 +10,26 @@ FUNC_SDC := constraints/pmi_engine_func.sdc
 SHIFT_SDC := constraints/pmi_engine_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
 
-LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(CURDIR)/$(FUNC_SDC)
+MACRO_LEF_DIR := $(BUILD)/macros
+LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(CURDIR)/$(FUNC_SDC) MACRO_LEF_DIR=$(CURDIR)/$(MACRO_LEF_DIR)
 
-.PHONY: floorplan place check_floorplan image early
+# Run-time copy of the 128x64 register file's LEF
+# Its M4 supply stripes reach to 0.048 um from the pin edge, beside pins at the same height, and every
+# route into those pins breaks M4 end-of-line and corner spacing against them (290 markers, all at
+# u_est_buf). The copy stops the stripes 0.096 um from the edges, as the 64x64 register file's do.
+REGFILE_LEF := $(MACRO_LEF_DIR)/fakeregfile_128x64.lef
+$(REGFILE_LEF): scripts/macro_lef.py
+	@mkdir -p $(MACRO_LEF_DIR)
+	python3 scripts/macro_lef.py $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@ 0.096
+
+.PHONY: floorplan place place_gate check_floorplan image early
 
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 
-$(FLOOR_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
+$(FLOOR_DIR)/inputs.sha: $(SYNTH_NETLIST) $(REGFILE_LEF) FORCE
 	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-	  flow/pins_north.txt flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC) $(SYNTH_NETLIST)
+	  flow/pins_north.txt flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC) $(SYNTH_NETLIST) $(REGFILE_LEF)
 
 $(FLOORPLAN_DB): $(FLOOR_DIR)/inputs.sha
 	@echo "floorplan"
@@ -28,14 +38,28 @@ $(FLOORPLAN_DB): $(FLOOR_DIR)/inputs.sha
 	  $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOOR_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOOR_DIR)/floorplan.log; exit 1; }
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
-	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl $(FUNC_SDC) $(FLOORPLAN_DB)
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(FLOORPLAN_DB)
 
+# The gate runs in both modes; a placement that fails it is removed, so that the stage runs again.
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha
 	@echo "placement"
 	@mkdir -p $(PLACE_DIR)
 	$(LAYOUT_ENV) IN_DB=$(CURDIR)/$(FLOORPLAN_DB) OUT_DIR=$(CURDIR)/$(PLACE_DIR) \
 	  $(LAYOUT_RUN) flow/place.tcl > $(PLACE_DIR)/place.log 2>&1 || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
 	@grep -E '^(worst slack|tns)' $(PLACE_DIR)/place.log
+	@$(MAKE) --no-print-directory place_gate PLACE_GATE_DB=$(CURDIR)/$(PLACE_DB) || { rm -f $(PLACE_DB); exit 1; }
+
+# Placement gate on any placed database (PLACE_GATE_DB, and the SDCs by FUNC_SDC and SHIFT_SDC)
+PLACE_GATE_DB ?= $(CURDIR)/$(PLACE_DB)
+place_gate:
+	@mkdir -p $(PLACE_DIR)
+	$(LAYOUT_ENV) IN_DB=$(PLACE_GATE_DB) SDC=$(abspath $(FUNC_SDC)) LAYOUT_CHECKS=1 \
+	  $(LAYOUT_RUN) flow/place_checks.tcl > $(PLACE_DIR)/gate_func.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|placement gate)' $(PLACE_DIR)/gate_func.log; test $$status -eq 0
+	$(LAYOUT_ENV) IN_DB=$(PLACE_GATE_DB) SDC=$(abspath $(SHIFT_SDC)) LAYOUT_CHECKS=0 \
+	  $(LAYOUT_RUN) flow/place_checks.tcl > $(PLACE_DIR)/gate_shift.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|placement gate)' $(PLACE_DIR)/gate_shift.log; test $$status -eq 0
 
 # Floorplan and scan targets on the placed design
 check_floorplan: $(PLACE_DB)
@@ -51,3 +75,144 @@ $(PLACE_DIR)/pmi_engine.png: $(PLACE_DB)
 # Constraints and taps on the placed design, by the sign-off command
 early: $(PLACE_DB)
 	signoff run signoff/pmi_engine.toml --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+
+# Clock tree, routing and final views
+CTS_DIR := $(BUILD)/cts
+GRT_DIR := $(BUILD)/grt
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+CTS_DB := $(CTS_DIR)/4_cts.odb
+GRT_DB := $(GRT_DIR)/5_1_grt.odb
+ROUTE_DB := $(ROUTE_DIR)/pmi_engine.odb
+FINAL_DB := $(FINAL_DIR)/pmi_engine.odb
+FINAL_DEF := $(FINAL_DIR)/pmi_engine.def
+FINAL_GDS := $(FINAL_DIR)/pmi_engine.gds
+
+.PHONY: cts grt route gds
+
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/cts.tcl $(FUNC_SDC) $(PLACE_DB)
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	@echo "clock tree"
+	@mkdir -p $(CTS_DIR)
+	$(LAYOUT_ENV) IN_DB=$(CURDIR)/$(PLACE_DB) OUT_DIR=$(CURDIR)/$(CTS_DIR) \
+	  $(LAYOUT_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -E '^(worst slack|tns)' $(CTS_DIR)/cts.log | tail -4
+
+$(GRT_DIR)/inputs.sha: $(CTS_DB) FORCE
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/grt.tcl $(FUNC_SDC) $(CTS_DB)
+
+$(GRT_DB): $(GRT_DIR)/inputs.sha
+	@echo "global route"
+	@mkdir -p $(GRT_DIR)
+	$(LAYOUT_ENV) IN_DB=$(CURDIR)/$(CTS_DB) OUT_DIR=$(CURDIR)/$(GRT_DIR) \
+	  $(LAYOUT_RUN) flow/grt.tcl > $(GRT_DIR)/grt.log 2>&1 || { tail -20 $(GRT_DIR)/grt.log; exit 1; }
+	@grep -E '^(worst slack|tns)' $(GRT_DIR)/grt.log | tail -4
+
+$(ROUTE_DIR)/inputs.sha: $(GRT_DB) FORCE
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/drt.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRT_DB)
+
+# The routed views go to the final folder too; the ECO stage writes them there again.
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
+	@echo "detailed route"
+	@mkdir -p $(ROUTE_DIR) $(FINAL_DIR)
+	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(GRT_DB) OUT_DIR=$(CURDIR)/$(ROUTE_DIR) \
+	  $(LAYOUT_RUN) flow/drt.tcl > $(ROUTE_DIR)/drt.log 2>&1 || { tail -20 $(ROUTE_DIR)/drt.log; exit 1; }
+	@grep -E '^(routing markers|worst slack|tns)' $(ROUTE_DIR)/drt.log
+	cp $(ROUTE_DIR)/pmi_engine.def $(ROUTE_DIR)/pmi_engine.v $(ROUTE_DIR)/pmi_engine_*.sdc $(ROUTE_DIR)/pmi_engine_*.spef $(FINAL_DIR)/
+	cp $(ROUTE_DIR)/pmi_engine.odb $(FINAL_DB)
+
+# GDS: the final DEF streamed with the standard cells' layouts. The SRAM models have no layout,
+# so their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,$(filter-out fakeregfile_128x64,$(MACROS)),$(PLATFORM_DIR)/lef/$(macro).lef) $(REGFILE_LEF)
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+PYTHON_EXE ?= python3
+
+gds: $(FINAL_GDS)
+
+$(FINAL_DIR)/gds_inputs.sha: $(ROUTE_DB) FORCE
+	@scripts/stamp.sh $@ -- scripts/gds_merge.py $(FINAL_DEF)
+
+$(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha
+	@echo "GDS"
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top pmi_engine \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) $(foreach macro,$(MACROS),--empty $(macro)) \
+	  --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+# ECO on the routed design, in shift mode and then the functional one. The first pass reads
+# sign-off's parasitics where a sign-off run left them; the second extracts the patched layout.
+ECO_DIR := $(BUILD)/eco
+ECO_DB := $(ECO_DIR)/pmi_engine.odb
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/pmi_engine/parasitics
+
+.PHONY: eco handoff image_final signoff_layout
+
+eco: $(ECO_DB)
+
+$(ECO_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/eco.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) \
+	  $(wildcard $(SIGNOFF_PARASITICS)/*.spef)
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha
+	@echo "ECO"
+	@mkdir -p $(ECO_DIR) $(FINAL_DIR)
+	@mkdir -p $(ECO_DIR)/shift
+	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(ROUTE_DB) OUT_DIR=$(CURDIR)/$(ECO_DIR)/shift \
+	  SDC_ECO=$(CURDIR)/$(SHIFT_SDC) ECO_MODE=shift SIGNOFF_PARASITICS=$(abspath $(SIGNOFF_PARASITICS)) \
+	  $(LAYOUT_RUN) flow/eco.tcl > $(ECO_DIR)/eco_shift.log 2>&1 || { tail -20 $(ECO_DIR)/eco_shift.log; exit 1; }
+	@grep -E '^(parasitics|ECO|routing markers|worst slack|tns)' $(ECO_DIR)/eco_shift.log
+	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(ECO_DIR)/shift/pmi_engine.odb OUT_DIR=$(CURDIR)/$(ECO_DIR) \
+	  SDC_ECO=$(CURDIR)/$(FUNC_SDC) ECO_MODE=func SIGNOFF_PARASITICS= \
+	  $(LAYOUT_RUN) flow/eco.tcl > $(ECO_DIR)/eco_func.log 2>&1 || { tail -20 $(ECO_DIR)/eco_func.log; exit 1; }
+	@grep -E '^(parasitics|ECO|routing markers|worst slack|tns)' $(ECO_DIR)/eco_func.log
+	cp $(ECO_DIR)/pmi_engine.def $(ECO_DIR)/pmi_engine.v $(ECO_DIR)/pmi_engine_*.sdc $(ECO_DIR)/pmi_engine_*.spef $(FINAL_DIR)/
+	cp $(ECO_DIR)/pmi_engine.odb $(FINAL_DB)
+	$(MAKE) --no-print-directory gds
+
+# Hand-off views: LEF abstract, Liberty at each corner (one corner a session), netlist, SPEF, SDC
+# and the north-edge pins. The views' SDC drops set_driving_cell, which would add the input
+# buffer's delay into every arc of the model.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+handoff: $(HANDOFF_DIR)/pmi_engine.lef
+
+$(HANDOFF_DIR)/inputs.sha: $(FINAL_GDS) FORCE
+	@scripts/stamp.sh $@ -- $(FLOW_COMMON) flow/handoff.tcl flow/clock_report.tcl $(FINAL_DB) $(FUNC_SDC)
+
+$(HANDOFF_DIR)/pmi_engine.lef: $(HANDOFF_DIR)/inputs.sha
+	@echo "hand-off views"
+	@mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/pmi_engine_views.sdc
+	for corner in $(HANDOFF_CORNERS); do \
+	  spef=$(CURDIR)/$(FINAL_DIR)/pmi_engine_$$corner.spef; test -f $$spef || spef=$(CURDIR)/$(FINAL_DIR)/pmi_engine_slow.spef; \
+	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(FINAL_DB) SDC_VIEWS=$(CURDIR)/$(HANDOFF_DIR)/pmi_engine_views.sdc \
+	    SPEF=$$spef OUT_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	    $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	$(LAYOUT_ENV) LAYOUT_CORNERS=typ IN_DB=$(CURDIR)/$(FINAL_DB) SPEF=$(CURDIR)/$(FINAL_DIR)/pmi_engine_slow.spef \
+	  $(LAYOUT_RUN) flow/clock_report.tcl > $(HANDOFF_DIR)/clocks_typ.log 2>&1 || { tail -20 $(HANDOFF_DIR)/clocks_typ.log; exit 1; }
+	@grep '^clock pin slew' $(HANDOFF_DIR)/clocks_typ.log
+	cp $(FINAL_DIR)/pmi_engine.v $(FINAL_DIR)/pmi_engine_*.spef $(FINAL_DIR)/pmi_engine_func.sdc $(FINAL_DIR)/pmi_engine_shift.sdc \
+	  $(FINAL_GDS) $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+# Picture of the routed design
+image_final: $(FINAL_DIR)/pmi_engine.png
+
+$(FINAL_DIR)/pmi_engine.png: $(FINAL_GDS) scripts/routed_image.tcl
+	LAYOUT_DEF=$(CURDIR)/$(FINAL_DEF) IMAGE=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/routed_image.tcl > $(FINAL_DIR)/image.log 2>&1
+	@test -s $@ && test $$(stat -c %s $@) -lt 300000 || { echo "picture missing or over 300 KB" >&2; exit 1; }
+
+# Everything from RTL to the ECO's GDS and the hand-off views
+signoff_layout: $(ECO_DB) handoff image_final

@@ -57,6 +57,10 @@ foreach {wrapper x y} $placements {
   set orient [dict get $macro_orient $wrapper]
   set x [expr {$core_x0 + [snap $x $site_width]}]
   set y [expr {$core_y0 + [snap $y $row_height]}]
+  # Down a row at a time until the pins meet the M4 tracks
+  while {round(($y + $macro_pin_offset - $m4_track_offset) * 1000) % round($m4_track_pitch * 1000)} {
+    set y [expr {$y - $row_height}]
+  }
   # The last site of the row may not fit a bank exactly: keep it inside the core.
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   if {$x + $width > $core_x0 + $core_width} { set x [expr {$x - $site_width}] }

@@ -31,7 +31,7 @@ proc west_group {names from to layer} {
   set pitch [expr {[llength $names] > 1 ? ($to - $from) / ([llength $names] - 1) : 0}]
   set index 0
   foreach name $names {
-    set y [on_track [expr {$from + $index * $pitch}] 0.012 0.048]
+    set y [on_track [expr {$from + $index * $pitch}] $::m4_track_offset $::m4_track_pitch]
     place_pin -pin_name $name -layer $layer -location [list 0 $y] -force_to_die_boundary
     incr index
   }

@@ -43,6 +43,13 @@ set pin_channel_depth 4.0
 # Pins
 set north_pin_layer M5
 set west_pin_layer M4
+# The macros' M4 pins have their centres 0.012 um above a multiple of 0.048 um from the macro's
+# origin. With the macros on the rows (core origin at 1.08 um) they fall halfway between the
+# platform's M4 tracks, which the router can't reach, so M4's tracks start at 0.036 um instead and
+# every macro sits on a row where its pins meet them. The west pins use the same tracks.
+set m4_track_offset 0.036
+set m4_track_pitch 0.048
+set macro_pin_offset 0.012
 set north_pin_file $::env(FLOW_DIR)/pins_north.txt
 
 # Power grid
@@ -64,3 +71,33 @@ set scan_leaf_fanout 32
 # Placement
 set place_density 0.62
 set utilization_tolerance 4.0
+
+# Clock tree
+# The sign-off check holds registers on port paths to 30 ps of the mean arrival, and the clock pins'
+# slew to 60 ps at the typical corner; the tree aims at both at the slow corner.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set gated_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_leaf_fanout 24
+
+# Global route
+# M2 and M3 keep the platform's 25% for pin access. Above them the die uses a third of its tracks
+# at most, and the only overflow at 25% lay on the pin edge of u_iter, so those layers keep 10%.
+set layer_adjustments {M2-M3 0.25 M4-M7 0.10}
+
+# Timing repair
+set cts_setup_margin 10
+set grt_setup_margin 5
+# The macros want 50 ps of hold at their inputs, which the libraries give; the margin covers the
+# difference between the tree here and the extracted one at sign-off.
+set hold_margin 10
+# The ECO runs in shift mode first, where the resets keep their removal checks, and in the
+# functional mode last. Shift hold is already held by the functional repair of the same scan paths.
+set eco_hold_margin {shift 2 func 10}
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -7,13 +7,22 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
+  set lef $platform_dir/lef/$macro.lef
+  if {[info exists ::env(MACRO_LEF_DIR)] && [file exists $::env(MACRO_LEF_DIR)/$macro.lef]} {
+    set lef $::env(MACRO_LEF_DIR)/$macro.lef
+  }
+  read_lef $lef
 }
 
-# Slow corner for setup, fast corner for hold; the SRAMs have one typical view, used at both
-define_corners slow fast
+# Slow corner for setup, fast corner for hold; the SRAMs have one typical view, used at both.
+# A session that writes timing views loads one corner alone (LAYOUT_CORNERS).
+set corner_tags {slow SS fast FF typ TT}
+set corners {slow fast}
+if {[info exists ::env(LAYOUT_CORNERS)]} { set corners $::env(LAYOUT_CORNERS) }
+define_corners {*}$corners
 set lib_dir $platform_dir/lib/NLDM
-foreach {corner tag} {slow SS fast FF} {
+foreach corner $corners {
+  set tag [dict get $corner_tags $corner]
   foreach vt $slow_vts {
     foreach lib [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                       OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \

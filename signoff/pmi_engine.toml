@@ -28,9 +28,11 @@ model = ["rtl/sim/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/sim/fakeregfile_64x64.sv"]
 
+# The layout uses a copy of this LEF whose supply stripes keep clear of the pin edge (flow/flow.mk)
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sim/fakeregfile_128x64.sv"]
+lef = "build/macros/fakeregfile_128x64.lef"
 
 # Scan chains are stitched by the layout flow
 [[inserted]]

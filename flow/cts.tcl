@@ -1,0 +1,145 @@
+# Clock trees of core_clk and apb_clk, timing repair at both corners and legalization
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $::env(IN_DB)
+read_sdc $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set reports $::env(OUT_DIR)/reports
+file delete -force $reports
+file mkdir $reports
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own, with an offset of its own against the
+# registers, so their clock pins are taken off here and hung on the register tree below.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] ni $macro_clock_pins} continue
+    lappend macro_clocks [$inst getName] [[$pin getMTerm] getName] [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_fanout
+
+# Leaves of each tree: nets behind clock buffers alone that reach register clock pins
+proc is_register {inst} { regexp {^(SDFH|DFF)} [[$inst getMaster] getName] }
+proc tree_leaves {net} {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_register $inst]} {
+      incr registers
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend leaves {*}[tree_leaves [[$inst findITerm Y] getNet]]
+    }
+  }
+  if {$registers} { lappend leaves $net }
+  return $leaves
+}
+
+# SRAM clock pins on the register tree
+# Each macro gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest
+# leaf buffer, so that it sees about the registers' latency without loading that leaf.
+set macro_pins {}
+foreach {name pin_name root} $macro_clocks { dict lappend macro_pins $name $pin_name }
+dict for {name pin_names} $macro_pins {
+  set inst [$block findInst $name]
+  set root [lindex $macro_clocks [expr {[lsearch -exact $macro_clocks $name] + 2}]]
+  set pins [lmap pin_name $pin_names { $inst findITerm $pin_name }]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set best ""
+  set best_distance 1e30
+  foreach leaf [tree_leaves [$block findNet $root]] {
+    set driver [[$leaf getFirstOutput] getInst]
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no leaf of $root for $name" }
+  set feed [[$best findITerm A] getNet]
+  foreach pin $pins { $pin connect $feed }
+  set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / double($dbu) + $side * ($macro_halo + 1.0)}] [expr {$y / double($dbu)}]]
+  insert_buffer -buffer_cell $macro_clock_buffer -location $location \
+    -load_pins [lmap pin_name $pin_names { get_pins $name/$pin_name }] \
+    -buffer_name [string map {. _} $name]_clk -net_name [string map {. _} $name]_clk
+  puts [format "macro clock %s fed from %s, leaf %s %.1f um away" $name [$feed getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Short gated clocks
+# A clock gate with a few registers can be left without a buffer of its own; one is added in front
+# of its registers so that every register clock pin hangs on a tree.
+set untreed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set registers [llength [lmap iterm [$net getITerms] { expr {[is_register [$iterm getInst]] ? $iterm : [continue]} }]]
+  if {$registers == 0} continue
+  puts "clock gate [$inst getName] drives $registers registers directly"
+  incr untreed
+  insert_buffer -net [$net getName] -buffer_cell $gated_clock_buffer \
+    -buffer_name [$inst getName]_leaf -net_name [$net getName]_leaf
+}
+puts "short gated clocks given a leaf buffer: $untreed"
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_skew > $reports/skew_before_repair.rpt
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair: setup at the slow corner, hold at the fast one
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Scan enable tree
+set scan_net [[$block findBTerm scan_en] getNet]
+set scan_loads [lmap iterm [$scan_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set scan_buffers [lsearch -all -regexp [lmap iterm $scan_loads { [[$iterm getInst] getMaster] getName }] {^BUF}]
+if {[llength $scan_loads] == 0 || [llength $scan_buffers] != [llength $scan_loads]} {
+  error "scan_en drives [llength $scan_loads] loads, of which [llength $scan_buffers] buffers"
+}
+
+# Every register clock pin behind a clock buffer
+set bare 0
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} { incr bare }
+}
+if {$bare} { error "$bare register clock pins hang on no clock buffer" }
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew > $reports/skew.rpt
+report_clock_skew -hold >> $reports/skew.rpt
+report_clock_latency > $reports/latency.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format summary > $reports/setup_summary.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout capacitance slew} > $reports/setup_paths.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format summary > $reports/hold_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+
+write_db $::env(OUT_DIR)/4_cts.odb
+write_def $::env(OUT_DIR)/4_cts.def

@@ -1,0 +1,113 @@
+# ECO on the routed design in one mode: repair on sign-off's parasitics, legalize the changed cells, reroute
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_ECO)
+set mode $::env(ECO_MODE)
+set_propagated_clock [all_clocks]
+
+set out $::env(OUT_DIR)
+set reports $out/reports
+file delete -force $reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Parasitics
+# Sign-off's own SPEF is read where a sign-off run has left one for every corner; otherwise the
+# routed wires are extracted here.
+set signoff_spef {}
+foreach corner $corners {
+  if {$::env(SIGNOFF_PARASITICS) eq ""} break
+  set spef [file join $::env(SIGNOFF_PARASITICS) [dict get $corner_tags $corner].spef]
+  if {[file exists $spef]} { dict set signoff_spef $corner $spef }
+}
+if {[dict size $signoff_spef] == [llength $corners]} {
+  dict for {corner spef} $signoff_spef {
+    read_spef -corner $corner $spef
+  }
+  puts "parasitics: sign-off's, [dict values $signoff_spef]"
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  puts "parasitics: extracted here"
+}
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits_before.rpt
+
+# Cells before the ECO
+set masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repairs run only where something misses, because a hold repair on a clean design still pads
+# every end that meets hold narrowly.
+repair_design
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0
+}
+set margin [dict get $eco_hold_margin $mode]
+if {[worst_slack -min] < $margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
+# Legalize only the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
+puts "ECO cells new or resized: [llength $changed]"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement
+
+# Wires of the nets on changed cells are routed again
+set touched {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO nets rerouted: [dict size $touched]"
+global_route -end_incremental
+
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+set drc_text ""
+if {[file exists $reports/drc.rpt]} {
+  set drc_file [open $reports/drc.rpt]
+  set drc_text [read $drc_file]
+  close $drc_file
+}
+set markers [regexp -all {violation type} $drc_text]
+puts "routing markers: $markers"
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+source $::env(FLOW_DIR)/write_views.tcl
+
+# The views stay for a look, but a layout with markers stops the flow.
+if {$markers} { error "$markers routing markers left, see $reports/drc.rpt" }
