@@ -27,6 +27,8 @@ ci:
 	$(MAKE) place check_floorplan eqcheck early
 
 # Layout from RTL to the ECO's GDS, the hand-off views and the picture, then the whole sign-off
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) signoff_layout
-	signoff run signoff/pmi_engine.toml --out $(BUILD)/signoff/pmi_engine
+	signoff run signoff/pmi_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmi_engine

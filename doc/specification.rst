@@ -432,7 +432,7 @@ are scan flops and the taps are in, and the nine macros take 8,240 um2. At the
 starting utilization of 54% the core takes ``(9,306 + 8,240) / 0.54`` or
 32,490 um2, which at 1.2:1 with the long side north is 197.5 x 164.4 um (3,657
 sites by 609 rows). The plan's estimate of 186 x 155 um started the real
-netlist at 61% instead. The outline is frozen at RTL freeze.
+netlist at 61% instead. The outline is frozen at RTL freeze (see below).
 
 The four covariance banks stand on the south edge, flush with the core, with
 their M4 pins facing inwards: ``u_cov_sb0`` (MY), ``u_cov_wb0`` (R0),
@@ -456,3 +456,23 @@ M7 straps at 21.6 um, which are the block's supply pins. M8 and M9 belong to
 the modem's grid and are never drawn. The mesh's M5 stripes cross each SRAM's
 M4 supply pins. The static drop is analysed with the block fed over its M7
 pins, and must stay under 2% on each rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1d6ed9c, after the first full pass from RTL to
+GDS and the whole sign-off run on it (see the run records). From here an RTL
+change needs a reason from a report, a review or a failing test. The outline
+is frozen with it:
+
+=====  ======================  ==========
+Box    Size                    Area
+=====  ======================  ==========
+Core   197.478 x 164.430 um    32,471 um2
+Die    199.638 x 166.590 um    33,258 um2
+=====  ======================  ==========
+
+The core is 3,657 sites by 609 rows with a 1.08 um margin to the die on every
+side. It comes from the measured cell area at the starting utilization of 54%
+(section Floorplan), 1.20:1 with the long side north. The routed design fills
+it to 57.9% (cells, taps and macros over the core).

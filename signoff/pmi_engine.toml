@@ -44,3 +44,47 @@ reason = "scan flops are swapped in and chained by placement after the floorplan
 # The sustained workload gives the activity for power and drop
 [power]
 workload = "test=workload"
+
+# Register writes carry no field above bit 19
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register of the interface specification has a field above bit 19, so those write bits are ignored"
+
+# Crossings between apb_clk and core_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.snap_ack_q", "u_regs.snap_req_q", "u_regs.stat_ack_q", "u_regs.stat_req_q"]
+reason = "four-phase handshake requests and acknowledges, each through a two-flop pmi_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.stat_hold", "u_regs.perf_hold"]
+to = ["u_regs.status_copy", "u_regs.perf_copy"]
+reason = "status words held stable by the core while its request is up, copied when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shadow_thresh", "u_regs.shadow_rank2"]
+to = ["u_regs.cfg_thresh", "u_regs.cfg_rank2"]
+reason = "configuration shadow held stable by the APB side until the core drops its request, taken when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst_apb_sync.stages", "u_core_rst_sync.stages"]
+reason = "the core reset is released through a two-flop synchronizer in each clock that sees it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n"]
+to = ["u_apb_rst_sync.stages"]
+reason = "the APB reset is released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["apb_rst_n", "core_rst_n"]
+reason = "asserted asynchronously through the synchronizers' clear, so every register behind a synchronizer sees the reset fall at once; it is released only by the synchronizer's last stage, in the registers' own clock"
