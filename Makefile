@@ -11,7 +11,7 @@ BUILD ?= build
 -include tools/sim.mk
 -include model/model.mk
 
-.PHONY: all bench ci signoff
+.PHONY: all bench ci signoff own_checks
 
 all: place
 
@@ -23,7 +23,7 @@ bench:
 # the early sign-off run on the placed layout and the floorplan check
 ci:
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/pmi_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/pmi_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) place check_floorplan eqcheck early
 
 # Layout from RTL to the ECO's GDS, the hand-off views and the picture, then the whole sign-off
@@ -31,4 +31,13 @@ ci:
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) signoff_layout
-	signoff run signoff/pmi_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmi_engine
+	status=0; \
+	signoff run signoff/pmi_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmi_engine || status=1; \
+	$(MAKE) own_checks || status=1; \
+	exit $$status
+
+# The project's own checks of what sign-off does not measure
+own_checks: check_floorplan
+	python3 scripts/check_vt_share.py $(BUILD)/final/pmi_engine.def
+	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/final/pmi_engine.v
+	$(MAKE) xcheck
