@@ -18,9 +18,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default V6 arrays stand 34 nm apart where the rules want 45, so the cuts get their own pitch.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# SRAMs: the mesh's M5 stripes cross each macro's M4 supply pins and drop vias onto them
+# SRAMs: M5 stripes of their own at a fifth of the mesh pitch cross each macro's M4 supply pins.
+# The mesh alone put one or two stripes over the narrow register files, and the drop at
+# u_iter reached 3.7%.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
   -orient {R0 MY MX R180} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.300
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen

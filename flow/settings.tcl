@@ -55,7 +55,8 @@ set north_pin_file $::env(FLOW_DIR)/pins_north.txt
 # Power grid
 set rail_pitch 0.54
 set mesh_pitch 5.4
-set strap_pitch 21.6
+set macro_strap_pitch 1.08
+set strap_pitch 10.8
 set strap_width 0.544
 
 # Taps
