@@ -452,9 +452,12 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails at the row pitch, an M5 and M6 mesh at 5.4 um and
-M7 straps at 21.6 um, which are the block's supply pins. M8 and M9 belong to
-the modem's grid and are never drawn. The mesh's M5 stripes cross each SRAM's
-M4 supply pins. The static drop is analysed with the block fed over its M7
+M7 straps at 10.8 um, which are the block's supply pins. M8 and M9 belong to
+the modem's grid and are never drawn. Each SRAM has M5 stripes of its own at
+1.08 um across its M4 supply pins, because the macros draw most of the power
+(62 of 73 mW on the workload) and the narrow register files would otherwise
+meet only one or two mesh stripes. With 21.6 um straps and the mesh alone the
+drop at ``u_iter`` was 3.7% (run 004 under ``runs/``). The static drop is analysed with the block fed over its M7
 pins, and must stay under 2% on each rail.
 
 RTL freeze

@@ -44,3 +44,39 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - not run
      - not run
      - 17,843 placed, core 32,490
+   * - 003_clock_tree_and_route
+     - 0a1326a
+     - ECO on the routed database
+     - +24.2
+     - 0
+     - +11.2
+     - 0
+     - 0 router markers
+     - 18,806 (58%)
+   * - 004_first_signoff
+     - 0a1326a
+     - whole sign-off (FAIL: structure, crossings, drop)
+     - +30.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 18,683 (58.0%)
+   * - 005_power_grid
+     - 2ee1751
+     - sign-off timing, power and drop
+     - +37.4
+     - 0
+     - +10.6
+     - 0
+     - 0 router violations
+     - 18,706 (58.1%)
+   * - 006_signoff_pass
+     - 2ee1751
+     - whole sign-off (PASS) and own checks
+     - +37.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 18,706 (58.1%)
