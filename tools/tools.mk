@@ -21,7 +21,7 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(RTL_TOP).v
 SYNTH_SDC := constraints/pmi_engine_func.sdc
 
-.PHONY: synth eqcheck
+.PHONY: synth eqcheck equivalence
 
 synth: $(SYNTH_NETLIST)
 
@@ -44,6 +44,9 @@ EQ_DIR := $(BUILD)/eqcheck
 EQ_LIBS = $(shell tclsh tools/liberty_list.tcl $(FLOW_HOME) SS)
 
 eqcheck: $(EQ_DIR)/pass
+
+# Neutral name for the rest of the build
+equivalence: eqcheck
 
 $(EQ_DIR)/inputs.sha: $(PLACE_DB) FORCE
 	@scripts/stamp.sh $@ $(EQCHECK) $(EQCHECK_WALL_S) -- $(PLACE_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml.in tools/drop_ports.py $(RTL_FILES)
