@@ -24,7 +24,7 @@ bench:
 ci:
 	python3 -m pytest -q model/test_model.py
 	signoff run signoff/pmi_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
-	$(MAKE) place check_floorplan eqcheck early
+	$(MAKE) place check_floorplan equivalence early
 
 # Layout from RTL to the ECO's GDS, the hand-off views and the picture, then the whole sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
