@@ -102,3 +102,15 @@ max = 180000
 figure = "bench_lanes"
 min = 2
 max = 4
+
+# Outline frozen at RTL freeze: 54% starting utilization, 1.2:1 with the long side north
+[[goal]]
+figure = "die_area_um2"
+min = 33257
+max = 33258
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.15
+max = 1.25
