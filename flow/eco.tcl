@@ -1,4 +1,4 @@
-# ECO on the routed design in one mode: repair on sign-off's parasitics, legalize the changed cells, reroute
+# ECO on the routed design in one mode: repair on extracted wires, legalize the changed cells, reroute
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $::env(IN_DB)
@@ -14,23 +14,7 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # Parasitics
-# Sign-off's own SPEF is read where a sign-off run has left one for every corner; otherwise the
-# routed wires are extracted here.
-set signoff_spef {}
-foreach corner $corners {
-  if {$::env(SIGNOFF_PARASITICS) eq ""} break
-  set spef [file join $::env(SIGNOFF_PARASITICS) [dict get $corner_tags $corner].spef]
-  if {[file exists $spef]} { dict set signoff_spef $corner $spef }
-}
-if {[dict size $signoff_spef] == [llength $corners]} {
-  dict for {corner spef} $signoff_spef {
-    read_spef -corner $corner $spef
-  }
-  puts "parasitics: sign-off's, [dict values $signoff_spef]"
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
-  puts "parasitics: extracted here"
-}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 report_worst_slack -max
 report_tns -max

@@ -149,30 +149,28 @@ $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha
 	  --out $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	@tail -1 $(FINAL_DIR)/gds.log
 
-# ECO on the routed design, in shift mode and then the functional one. The first pass reads
-# sign-off's parasitics where a sign-off run left them; the second extracts the patched layout.
+# ECO on the routed design, in shift mode and then the functional one. Each pass extracts its own
+# wires, so that the layout never depends on an earlier sign-off run in the build folder.
 ECO_DIR := $(BUILD)/eco
 ECO_DB := $(ECO_DIR)/pmi_engine.odb
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/pmi_engine/parasitics
 
 .PHONY: eco handoff image_final signoff_layout
 
 eco: $(ECO_DB)
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DB) FORCE
-	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/eco.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) \
-	  $(wildcard $(SIGNOFF_PARASITICS)/*.spef)
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/eco.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB)
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha
 	@echo "ECO"
 	@mkdir -p $(ECO_DIR) $(FINAL_DIR)
 	@mkdir -p $(ECO_DIR)/shift
 	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(ROUTE_DB) OUT_DIR=$(CURDIR)/$(ECO_DIR)/shift \
-	  SDC_ECO=$(CURDIR)/$(SHIFT_SDC) ECO_MODE=shift SIGNOFF_PARASITICS=$(abspath $(SIGNOFF_PARASITICS)) \
+	  SDC_ECO=$(CURDIR)/$(SHIFT_SDC) ECO_MODE=shift \
 	  $(LAYOUT_RUN) flow/eco.tcl > $(ECO_DIR)/eco_shift.log 2>&1 || { tail -20 $(ECO_DIR)/eco_shift.log; exit 1; }
 	@grep -E '^(parasitics|ECO|routing markers|worst slack|tns)' $(ECO_DIR)/eco_shift.log
 	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(ECO_DIR)/shift/pmi_engine.odb OUT_DIR=$(CURDIR)/$(ECO_DIR) \
-	  SDC_ECO=$(CURDIR)/$(FUNC_SDC) ECO_MODE=func SIGNOFF_PARASITICS= \
+	  SDC_ECO=$(CURDIR)/$(FUNC_SDC) ECO_MODE=func \
 	  $(LAYOUT_RUN) flow/eco.tcl > $(ECO_DIR)/eco_func.log 2>&1 || { tail -20 $(ECO_DIR)/eco_func.log; exit 1; }
 	@grep -E '^(parasitics|ECO|routing markers|worst slack|tns)' $(ECO_DIR)/eco_func.log
 	cp $(ECO_DIR)/pmi_engine.def $(ECO_DIR)/pmi_engine.v $(ECO_DIR)/pmi_engine_*.sdc $(ECO_DIR)/pmi_engine_*.spef $(FINAL_DIR)/
