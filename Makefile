@@ -41,3 +41,30 @@ own_checks: check_floorplan
 	python3 scripts/check_vt_share.py $(BUILD)/final/pmi_engine.def
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/final/pmi_engine.v
 	$(MAKE) xcheck
+	$(MAKE) path_report
+
+# Stall, broadcast and covariance paths on sign-off's parasitics, one corner a session; fails where an
+# exception reaches them
+SIGNOFF_DIR := $(BUILD)/signoff/pmi_engine
+PATH_DIR := $(BUILD)/paths
+.PHONY: path_report timing_excerpt turnaround
+path_report:
+	@mkdir -p $(PATH_DIR)
+	for pair in slow:SS fast:FF; do corner=$${pair%:*}; tag=$${pair#*:}; \
+	  test -f $(SIGNOFF_DIR)/parasitics/$$tag.spef || { echo "no sign-off parasitics at $$tag" >&2; exit 1; }; \
+	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(BUILD)/final/pmi_engine.odb \
+	    SPEF=$(CURDIR)/$(SIGNOFF_DIR)/parasitics/$$tag.spef REPORT=$(CURDIR)/$(PATH_DIR)/single_cycle_$$tag.rpt \
+	    $(LAYOUT_RUN) scripts/path_report.tcl > $(PATH_DIR)/single_cycle_$$tag.log 2>&1 || { tail -5 $(PATH_DIR)/single_cycle_$$tag.log; exit 1; }; \
+	  grep '^path report' $(PATH_DIR)/single_cycle_$$tag.log; \
+	done
+
+# Worst paths of the last sign-off run, and the worst solver turnaround over its testbench runs
+timing_excerpt:
+	@mkdir -p $(PATH_DIR)
+	python3 scripts/timing_excerpt.py $(SIGNOFF_DIR)/timing --run "$(RUN)" > $(PATH_DIR)/timing_excerpt.txt
+	@cat $(PATH_DIR)/timing_excerpt.txt
+
+turnaround:
+	@logs=$$(ls $(SIGNOFF_DIR)/bench/run.*.log) && \
+	  grep -h -o 'TURN_MAX [0-9]*' $$logs | awk '{ if ($$2 > worst) worst = $$2; n++ } \
+	    END { if (!n) { print "no TURN_MAX in the bench logs"; exit 1 } print "TURN_MAX worst", worst, "over", n, "reports"}'
