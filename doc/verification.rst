@@ -529,3 +529,50 @@ Not checked
   it.
 * A run in Verilator. The testbench runs in the four-state simulator only.
 * The routed netlist, which did not exist at the time of this run.
+
+Faults in the own checks
+------------------------
+
+The four checks that sign-off does not make (``make own_checks``) are each
+shown to fail on a bad input inside sign-off's ``faults`` check. The faults
+are the ``[[fault]]`` entries at the end of ``signoff/pmi_engine.toml``, with
+their scripts and patch in ``tests/faults/``. Sign-off runs the check on a
+clean copy of the project and its build, where it must pass, then plants the
+fault in another copy and runs it again, where it must fail and print the
+given text. The three that need a layout are planted only in a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 36 30
+
+   * - Fault
+     - Check
+     - What is planted
+     - What the check printed
+   * - ``turned_macro``
+     - ``make check_floorplan``
+     - u_eig1's memory turned from N to S (a half turn) in
+       ``build/place/3_place.def``. The half turn keeps the macro's box, so
+       only the orientation fails.
+     - ``FAIL u_eig1 R180 (planned R0) at 151.092 106.92``
+   * - ``slvt_overshare``
+     - ``check_vt_share.py`` on the final DEF
+     - 18,032 LVT cells of ``build/final/pmi_engine.def``, spread over the
+       block, swapped for their SLVT twins
+     - ``FAIL SLVT 24546 of 70129 cells, 35.0% (at most 28%)``
+   * - ``crossed_chains``
+     - ``make scan_sim`` on the final netlist
+     - The SI nets of the first flops of chains 2 and 5 swapped in
+       ``build/final/pmi_engine.v``, so that each chain starts from the
+       other's ``scan_in``
+     - ``FAIL chain 2: reaches input port scan_in[5]`` from the trace, no
+       shifted pattern on chains 2 and 5, and ``SCAN FAIL: 2 of 9 chains``
+   * - ``egress_lost_reset``
+     - ``make xcheck``
+     - The reset of ``out_valid`` in ``pmi_egress`` dropped, the bad input of
+       the four-state reset check above
+     - ``ERROR 11.112 ns cycle 12: m_axis_tvalid is x``
+
+A release run takes no ``--only``, so the four were last seen caught by
+``signoff run signoff/pmi_engine.toml --only faults`` with the release marks
+taken out of the entries (4 of 4 items in 38 s).

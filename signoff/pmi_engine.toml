@@ -88,3 +88,34 @@ scheme = "other"
 modes = ["func"]
 from = ["apb_rst_n", "core_rst_n"]
 reason = "asserted asynchronously through the synchronizers' clear, so every register behind a synchronizer sees the reset fall at once; it is released only by the synchronizer's last stage, in the registers' own clock"
+
+# Faults for the project's own checks
+[[fault]]
+name = "turned_macro"
+build = "bash tests/faults/turn_macro.sh"
+command = "make check_floorplan"
+says = "FAIL u_eig1 R180 (planned R0)"
+release = true
+needs = ["build/synth/pmi_engine.v", "build/floorplan/2_floorplan.odb", "build/place/3_place.odb", "build/place/3_place.def"]
+
+[[fault]]
+name = "slvt_overshare"
+build = "python3 tests/faults/slvt_swap.py build/final/pmi_engine.def 35"
+command = "python3 scripts/check_vt_share.py build/final/pmi_engine.def"
+says = "FAIL SLVT"
+release = true
+needs = ["build/final/pmi_engine.def"]
+
+[[fault]]
+name = "crossed_chains"
+build = "python3 tests/faults/cross_chains.py build/final/pmi_engine.v build/place/place.log 2 5"
+command = "make scan_sim SCAN_NETLIST=build/final/pmi_engine.v"
+says = "SCAN FAIL: 2 of 9 chains"
+release = true
+needs = ["build/final/pmi_engine.v"]
+
+[[fault]]
+name = "egress_lost_reset"
+patch = "tests/faults/egress_lost_reset.patch"
+command = "make xcheck"
+says = "m_axis_tvalid is x"
