@@ -25,13 +25,33 @@ eigenvector RAMs moved down 0.54 um to meet them.
 
 Estimate buffer. The next route left 290 markers, every one on M4 at
 ``u_est_buf``, between signal wires into its pins and its own supply stripes.
-The register file's abstract runs those stripes to 0.048 um from the pin edge
-at the heights of the pins. A routing blockage over the macro (284 markers)
-and vias kept inside the pins (291) did not help. The layout now uses a copy
-of the abstract, written at run time by ``scripts/macro_lef.py``, whose
-stripes stop 0.096 um from both edges, as the 64x64 register file's already
-do, and the sign-off configuration names that copy. This changes the macro's
-abstract and is listed as an open item for the memory provider to confirm.
+A routing blockage over the macro (284 markers) and vias kept inside the pins
+(291) did not help. The cause is in the abstract. The technology LEF's M4
+spacing table asks 0.072 um between wide metal (over 0.025 um) and any other
+M4 shape with a positive parallel run. The register file's supply stripes are
+0.096 um wide and start 0.048 um from the pin edge, and its pins are 0.024 um
+squares on that edge, so a pin's inner side lies 0.024 um from a stripe. Of
+its 210 signal pins, 78 share a stripe's height and 72 more lie within
+0.072 um of one diagonally. Any wire or via that reaches a pin overlaps it,
+so its metal is at most 0.048 um from the stripe, against the 0.072 um
+needed: those pins have no legal access at all. The 64x64 register file
+starts its stripes at 0.096 um, which leaves exactly 0.072 um. The layout now
+uses a copy of the abstract, written at run time by ``scripts/macro_lef.py``,
+whose stripes stop 0.096 um from both edges, and the sign-off configuration
+names that copy. This changes the macro's abstract, and the memory provider's
+macro has to match it.
+
+The markers were reproduced on commit d5b07a2 by routing with the shipped
+abstract (the copy written with a clearance of 0.048 um, which leaves the
+stripes as shipped). Detailed routing left the same 290 markers, all on M4 at
+the pin edge of ``u_est_buf`` and all between a signal net and VDD or VSS:
+
+.. code-block:: text
+
+   97 Metal Spacing   97 Lef58SpacingEndOfLine   49 Corner Spacing   47 Lef58EolKeepOut
+   violation type: Corner Spacing
+           srcs: net:_012043_ net:VDD
+           bbox = (49.4060, 122.4000) - (49.4290, 122.4240) on Layer M4
 
 Shift-mode removal. The first sign-off timing run failed removal from
 ``apb_rst_n`` into the APB reset synchronizer by 22 ps at the slow corner in
