@@ -454,7 +454,7 @@ NOTES = ("Registers and the few other cells that keep a hierarchical name give t
          "forward through logic. Where that walk reaches only ports or macro inputs, the cell takes the unit of the "
          "nearest assigned cells that drive it, and buffers that feed only scan inputs take the register they feed. "
          "Clock pins are never followed. Taps, fill and routing are hidden. Pins (north and west edges) have the colour "
-         "of the unit they connect to. L0 and L1 mark the lane centroids.")
+         "of the unit they connect to, and scan and clock pins are grey. L0 and L1 mark the lane centroids.")
 
 
 def draw(layout, kinds, units, how, port_units, geometry, width_px, out_png):
