@@ -68,3 +68,16 @@ turnaround:
 	@logs=$$(ls $(SIGNOFF_DIR)/bench/run.*.log) && \
 	  grep -h -o 'TURN_MAX [0-9]*' $$logs | awk '{ if ($$2 > worst) worst = $$2; n++ } \
 	    END { if (!n) { print "no TURN_MAX in the bench logs"; exit 1 } print "TURN_MAX worst", worst, "over", n, "reports"}'
+
+# Picture of the routed design with the cells coloured by unit, and the units' geometry
+UNITS_IMAGE := $(FINAL_DIR)/pmi_engine_units.png
+UNITS_DUMP := $(FINAL_DIR)/pmi_engine_units_dump.txt
+.PHONY: image_units
+image_units: $(UNITS_IMAGE)
+
+$(UNITS_IMAGE): $(FINAL_DB) scripts/unit_image.tcl scripts/unit_image.py
+	NUM_THREADS=$(NUM_THREADS) IN_DB=$(CURDIR)/$(FINAL_DB) UNIT_DUMP=$(CURDIR)/$(UNITS_DUMP) \
+	  $(LAYOUT_RUN) scripts/unit_image.tcl > $(FINAL_DIR)/units.log 2>&1 || { tail -20 $(FINAL_DIR)/units.log; exit 1; }
+	$(PYTHON_EXE) scripts/unit_image.py $(UNITS_DUMP) --png $@ --table $(FINAL_DIR)/pmi_engine_units.txt \
+	  >> $(FINAL_DIR)/units.log 2>&1 || { tail -20 $(FINAL_DIR)/units.log; exit 1; }
+	@test -s $@ && test $$(stat -c %s $@) -lt 300000 || { echo "picture missing or over 300 KB" >&2; exit 1; }

@@ -2,10 +2,18 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $::env(IN_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+
+# A placed database has no SPEF and no clock tree: its wires are estimated and its clocks ideal,
+# for comparing floorplans.
+if {$::env(SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  read_sdc $::env(SDC_FUNC)
+  estimate_parasitics -placement
+}
 
 set corner [lindex $corners 0]
 set side [expr {$corner eq "fast" ? "min" : "max"}]
@@ -89,7 +97,7 @@ proc show_path {title from entry} {
 }
 
 say "Corner $corner, mode func, check [expr {$side eq "max" ? "setup" : "hold"}], period [format %.0f [expr {$period * 1e12}]] ps"
-say "Parasitics: $::env(SPEF)"
+say "Parasitics: [expr {$::env(SPEF) ne "" ? $::env(SPEF) : "estimated from placement"}]"
 
 # Stall flops to the clock gates and macro wrappers that they freeze
 set stall_flops [get_cells {u_stall.hold_q$_SDFF_PP0_ u_cov_seq.in_need$_DFF_P_ u_egress.need$_DFF_P_}]
