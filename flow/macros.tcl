@@ -1,6 +1,7 @@
 # Macro placement from the data flow
-# The covariance banks stand on the south edge with their pins toward their lanes: sb0 (MY), lanes 0
-# and 1, wb0 (R0), the solver with u_iter, wb1 (MY), lanes 2 and 3, sb1 (R0). The eigenvector RAMs sit
+# The covariance banks stand on the south edge in two pairs whose pin edges face across a side channel:
+# sb0 (MY) and wb0 (R0) in the west, wb1 (MY) and sb1 (R0) in the east. Both lanes read every bank, so
+# they sit in the centre channel between the pairs, on either side of u_iter. The eigenvector RAMs sit
 # in the upper right with their pins west toward the beam fit, and the estimate buffer under the
 # ingress pins with its pins east toward the operand network. Macro pins lie on the west edge in R0.
 
@@ -25,13 +26,13 @@ proc snap {value pitch} { expr {round($value / $pitch) * $pitch} }
 
 # South row
 set bank_width 16.72
-set lane_width 30.024
-set centre_width [expr {$core_width - 4 * $bank_width - 2 * $lane_width}]
+set side_channel 30.024
+set centre_width [expr {$core_width - 4 * $bank_width - 2 * $side_channel}]
 set south_row [list \
   u_cov_sb0 0 \
-  u_cov_wb0 [expr {$bank_width + $lane_width}] \
-  u_cov_wb1 [expr {2 * $bank_width + $lane_width + $centre_width}] \
-  u_cov_sb1 [expr {3 * $bank_width + 2 * $lane_width + $centre_width}]]
+  u_cov_wb0 [expr {$bank_width + $side_channel}] \
+  u_cov_wb1 [expr {2 * $bank_width + $side_channel + $centre_width}] \
+  u_cov_sb1 [expr {3 * $bank_width + 2 * $side_channel + $centre_width}]]
 
 # Upper half
 set eig_width 16.72

@@ -29,7 +29,7 @@ set core_margin 1.08
 set target_utilization 54.0
 
 # Macros
-# Orientation of each wrapper's macro: pins face the lanes, the beam fit and the operand network
+# Orientation of each wrapper's macro: bank pins face their pair's side channel, the others the beam fit and the operand network
 set macro_orient {
   u_cov_sb0 MY u_cov_wb0 R0 u_cov_wb1 MY u_cov_sb1 R0
   u_eig0 R0 u_eig1 R0 u_eig2 R0 u_est_buf MY u_iter R0
