@@ -434,11 +434,30 @@ starting utilization of 54% the core takes ``(9,306 + 8,240) / 0.54`` or
 sites by 609 rows). The plan's estimate of 186 x 155 um started the real
 netlist at 61% instead. The outline is frozen at RTL freeze (see below).
 
-The four covariance banks stand on the south edge, flush with the core, with
-their M4 pins facing inwards: ``u_cov_sb0`` (MY), ``u_cov_wb0`` (R0),
-``u_cov_wb1`` (MY) and ``u_cov_sb1`` (R0), so that both lanes and the operand
-network sit between pin edges. ``u_iter`` sits at the centre of the lanes,
-because its read word must reach every lane's broadcast register in one cycle.
+The four covariance banks stand on the south edge, flush with the core, in two
+pairs whose M4 pin edges face each other across a 30 um side channel:
+``u_cov_sb0`` (MY) and ``u_cov_wb0`` (R0) in the west, ``u_cov_wb1`` (MY) and
+``u_cov_sb1`` (R0) in the east. Both lanes read every bank, lane 0 the low half
+of the selected word and lane 1 the high half, so they sit in the 70 um centre
+channel between the pairs, one on each side of ``u_iter``: lane 1 to the west
+(centroid at about 82, 21 um) and lane 0 to the east (117, 23 um). ``u_iter``
+stands just above them, 17 to 23 um from each lane's centre, because its read
+word must reach every lane's broadcast register in one cycle. Each lane lies
+about 18 um clear of the back of its nearer wideband bank (``u_cov_wb0`` for lane
+1, ``u_cov_wb1`` for lane 0) and 34 to 100 um from the four read-pin edges.
+The side channels hold the banks' pin wiring with the hold buffers at their
+inputs, and otherwise beam-fit logic in the west and solver logic in the east;
+no lane cell is placed there. These positions come from the routed layout of
+run 007 (the unit picture, ``runs/units.png``).
+
+A lane in a side channel would sit at one pair's pins and 100 um or more from
+the other pair, so the centre channel is the place that serves both lanes. Two
+other south rows were tried at placement in run 008: the pairs moved 18 um
+inward with 12 um channels, and the wideband banks turned to face the centre.
+Neither improved the worst path from a bank to a lane, so the row stays as it
+is. At sign-off the bank-to-lane reads keep 79 ps of setup slack and the
+iterate broadcast 240 ps, against 37 ps on the worst path of the block.
+
 The three eigenvector RAMs stand in the upper right with their pins west
 toward the beam fit, and the estimate buffer under the ingress pins. Every
 macro has a 2 um halo and a 4 um soft blockage in front of its pin edge.

@@ -80,3 +80,21 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 18,706 (58.1%)
+   * - 007_reproduce_pass
+     - 1dc128c
+     - whole sign-off from an empty folder (FAIL: record, new figure only)
+     - +37.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 18,686 (58.0%)
+   * - 008_south_row_two_lanes, two rows
+     - 73be6ac
+     - detailed placement
+     - +5.3, -4.5
+     - 0, -11
+     - -10.5, -9.6 (before repair)
+     - not run
+     - not run
+     - core 32,471
