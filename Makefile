@@ -19,12 +19,14 @@ all: place
 bench:
 	signoff run signoff/pmi_engine.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# Model tests, sign-off's function checks, the flow through placement, equivalence,
-# the early sign-off run on the placed layout and the floorplan check
+# Model tests, the flow through placement with its floorplan check, equivalence, the early
+# sign-off run, and sign-off's function checks with the outline goals on the placed layout
+# (the early run judges no goals)
 ci:
 	python3 -m pytest -q model/test_model.py
-	signoff run signoff/pmi_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) place check_floorplan equivalence early
+	signoff run signoff/pmi_engine.toml --only lock,design,bench,coverage,mutants,placement,goals \
+	  -D layout_def=$(PLACE_DEF) --out $(BUILD)/signoff/ci
 
 # Layout from RTL to the ECO's GDS, the hand-off views and the picture, then the whole sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
@@ -81,3 +83,9 @@ $(UNITS_IMAGE): $(FINAL_DB) scripts/unit_image.tcl scripts/unit_image.py
 	$(PYTHON_EXE) scripts/unit_image.py $(UNITS_DUMP) --png $@ --table $(FINAL_DIR)/pmi_engine_units.txt \
 	  >> $(FINAL_DIR)/units.log 2>&1 || { tail -20 $(FINAL_DIR)/units.log; exit 1; }
 	@test -s $@ && test $$(stat -c %s $@) -lt 300000 || { echo "picture missing or over 300 KB" >&2; exit 1; }
+
+# Pin table of the integration notes (doc/pin_table.inc is the committed copy)
+.PHONY: pin_table
+pin_table:
+	@mkdir -p $(PATH_DIR)
+	python3 scripts/pin_table.py $(FINAL_DEF) --run "$(RUN)" > $(PATH_DIR)/pin_table.inc

@@ -132,3 +132,42 @@ Second review
      - high
      - Every subband entry is saturated to 32 bits at each write-back.
      - ``saturation`` (70 full-scale vectors in one subband), bit-exact
+
+Decisions in the implementation
+-------------------------------
+
+Some choices made while the RTL and the layout were built change what the
+plan said or what the integrator sees. Each stands with its reason and the run
+that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Decision
+     - Reason
+     - Shown by
+   * - The egress reads ``hold_in`` from the pin in its load enable, besides
+       the port register ``hold_q`` in the stall. The pin drives one port
+       buffer, whose output feeds the egress's output clock gate, valid and
+       read pointer, and the D input of ``hold_q``.
+     - The egress may load a new word only at an edge where ``hold_in`` is
+       low, so that no new word is offered while the switch holds. Through
+       ``hold_q`` alone the word would change one edge into a hold. The pin
+       is still a single buffered load for the switch.
+     - ``hold`` (every single-cycle hold phase, bit-exact); run 007, +109.8 ps
+       setup and +20.9 ps hold from ``hold_in``, 0.48 to 0.62 fF at the pin
+   * - Two lanes, with the beam fit's own operand the conjugated beam element
+       and its broadcast the eigenvector element.
+     - Two lanes give the cell count nearest the planned size. With the
+       eigenvector as the broadcast, one read of it serves every lane.
+     - the throughput goal (56,984 cycles a report) and ``workload``
+   * - The estimate buffer is laid out against a copy of the register file's
+       abstract with its M4 supply stripes stopped 0.096 um from the edges.
+     - The shipped stripes lie 0.024 um from the pins, and no route into them
+       keeps the 0.072 um that M4 needs from wide metal.
+     - run 003 (290 markers with the shipped abstract)
+   * - The bank pairs keep the four-lane row, with both lanes in the centre
+       channel.
+     - Both lanes read every bank, and neither other row tried gained.
+     - run 008

@@ -2,9 +2,13 @@
 include = "signoff/pmi_engine.limits.toml"
 design = "design.json"
 
+# CI judges the placed layout with -D layout_def=build/place/3_place.def
+[vars]
+layout_def = "build/final/pmi_engine.def"
+
 [files]
 synth = "build/synth/pmi_engine.v"
-def = "build/final/pmi_engine.def"
+def = "$layout_def"
 gds = "build/final/pmi_engine.gds"
 
 [[mode]]
