@@ -1,0 +1,18 @@
+# Liberty files of one corner (SS, TT or FF) for timing the hand-off: the kit's, with the sequential
+# views from the hand-off's lib folder, where the clock gates pass a held-open clock
+proc handoff_libraries {tag seq_dir} {
+  upvar #0 platform_dir platform_dir slow_vts slow_vts macro_masters macro_masters
+  set lib_dir $platform_dir/lib/NLDM
+  set files {}
+  foreach vt $slow_vts {
+    foreach lib [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                      OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
+      lappend files $lib_dir/asap7sc7p5t_$lib
+    }
+    lappend files $seq_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    lappend files $lib_dir/$macro.lib
+  }
+  return $files
+}
