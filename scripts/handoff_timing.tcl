@@ -1,0 +1,56 @@
+# Timing of the hand-off at one corner in one mode, as an integrator reads it: sta -exit scripts/handoff_timing.tcl,
+# with FLOW_DIR, HANDOFF_DIR, CORNER (slow, typ or fast), MODE and OUT set. OUT gets the worst slack of each kind in ns.
+source $::env(FLOW_DIR)/settings.tcl
+source [file dirname [info script]]/handoff_libs.tcl
+set handoff $::env(HANDOFF_DIR)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set tag [dict get {slow SS typ TT fast FF} $corner]
+
+# Any warning while the hand-off is read counts as a failure.
+proc read_checked {command args} {
+  sta::redirect_string_begin
+  set failed [catch { $command {*}$args } message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} { error "$command: $message" }
+  foreach line [split $text "\n"] {
+    if {[regexp {^(Warning|Error)} $line] && ![regexp {^Warning 1212:} $line]} { error "$command: $line" }
+  }
+}
+
+# Cells
+foreach lib [handoff_libraries $tag $handoff/lib] {
+  read_checked read_liberty $lib
+}
+
+# Netlist, parasitics and constraints
+read_checked read_verilog $handoff/pmi_engine.v
+read_checked link_design pmi_engine
+read_checked read_spef $handoff/pmi_engine_$corner.spef
+read_checked read_sdc $handoff/pmi_engine_$mode.sdc
+report_parasitic_annotation
+
+# Analysis as sign-off makes it
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Worst slack of each kind, ports apart
+set out [open $::env(OUT) w]
+foreach {side label} {max setup min hold} {
+  puts $out [format "%s\tall\t%.6f" $label [expr {[sta::worst_slack_cmd $side] * 1e9}]]
+  set worst {}
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+    set kind [string map {" " _} [$end check_role]]
+    if {[[$end pin] is_top_level_port]} { set kind port_$kind }
+    set slack [$end slack]
+    if {![dict exists $worst $kind] || $slack < [dict get $worst $kind]} { dict set worst $kind $slack }
+  }
+  foreach kind [lsort [dict keys $worst]] {
+    puts $out [format "%s\t%s\t%.6f" $label $kind [expr {[dict get $worst $kind] * 1e9}]]
+  }
+}
+close $out
+report_checks -path_delay max -format full_clock_expanded -digits 4
+report_checks -path_delay min -format full_clock_expanded -digits 4
