@@ -177,33 +177,101 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha
 	cp $(ECO_DIR)/pmi_engine.odb $(FINAL_DB)
 	$(MAKE) --no-print-directory gds
 
-# Hand-off views: LEF abstract, Liberty at each corner (one corner a session), netlist, SPEF, SDC
-# and the north-edge pins. The views' SDC drops set_driving_cell, which would add the input
-# buffer's delay into every arc of the model.
+# Hand-off views, from the final layout alone, so that sign-off's rebuilt check finds them: LEF abstract,
+# Liberty at each corner (one corner a session), the SDC of both modes and the north-edge pins. They rest
+# on parasitics extracted as sign-off extracts them, which the router's own extraction does not match.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_SPEF := $(HANDOFF_WORK)/pmi_engine.spef
+HANDOFF_SEQ := $(foreach tag,SS TT FF,$(foreach vt,LVT SLVT,$(HANDOFF_DIR)/lib/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
+HANDOFF_SDCS := $(HANDOFF_DIR)/pmi_engine_func.sdc $(HANDOFF_DIR)/pmi_engine_shift.sdc
+HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow MACRO_LEF_DIR=$(CURDIR)/$(MACRO_LEF_DIR) LAYOUT_DEF=$(CURDIR)/$(FINAL_DEF)
+OPENROAD_RUN = openroad -no_splash -no_init -threads $(NUM_THREADS) -exit
+VIEW_FILES := pmi_engine.lef pmi_engine_slow.lib pmi_engine_fast.lib pmi_engine_func.sdc pmi_engine_shift.sdc \
+  pmi_engine_north_pins.txt
 
-handoff: $(HANDOFF_DIR)/pmi_engine.lef
+.PHONY: handoff_views views check_views handoff check_handoff
+.SECONDARY: $(HANDOFF_WORK)/sdc_func.sha $(HANDOFF_WORK)/sdc_shift.sha
 
-$(HANDOFF_DIR)/inputs.sha: $(FINAL_GDS) FORCE
-	@scripts/stamp.sh $@ -- $(FLOW_COMMON) flow/handoff.tcl flow/clock_report.tcl $(FINAL_DB) $(FUNC_SDC)
+handoff_views: $(HANDOFF_DIR)/pmi_engine.lef $(HANDOFF_SDCS)
 
-$(HANDOFF_DIR)/pmi_engine.lef: $(HANDOFF_DIR)/inputs.sha
+# Sequential views whose clock gates pass a held-open clock
+$(HANDOFF_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/icg_liberty.py $< $@
+
+# Parasitics
+$(HANDOFF_WORK)/extract.sha: $(FINAL_GDS) FORCE
+	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/handoff_extract.tcl $(FINAL_DEF) $(REGFILE_LEF)
+
+$(HANDOFF_SPEF): $(HANDOFF_WORK)/extract.sha
+	@echo "hand-off parasitics"
+	$(HANDOFF_ENV) SPEF=$(CURDIR)/$@ $(OPENROAD_RUN) scripts/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
+
+# SDC of each mode with its budget references named
+$(HANDOFF_WORK)/sdc_%.sha: $(HANDOFF_SPEF) $(HANDOFF_SEQ) FORCE
+	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/handoff_sdc.tcl scripts/handoff_libs.tcl constraints/pmi_engine_$*.sdc \
+	  $(HANDOFF_SPEF) $(HANDOFF_SEQ)
+
+$(HANDOFF_DIR)/pmi_engine_%.sdc: $(HANDOFF_WORK)/sdc_%.sha
+	@echo "hand-off SDC, $*"
+	$(HANDOFF_ENV) SPEF=$(CURDIR)/$(HANDOFF_SPEF) LIB_DIR=$(CURDIR)/$(HANDOFF_DIR)/lib SDC=$(CURDIR)/constraints/pmi_engine_$*.sdc \
+	  OUT=$(CURDIR)/$@ $(OPENROAD_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	@grep '^reference of' $(HANDOFF_WORK)/sdc_$*.log
+
+# Liberty, LEF and north pins. The views' SDC drops set_driving_cell, which would add the input
+# buffer's delay into every arc of the model.
+$(HANDOFF_WORK)/views.sha: $(FINAL_GDS) $(HANDOFF_SPEF) $(HANDOFF_DIR)/pmi_engine_func.sdc FORCE
+	@scripts/stamp.sh $@ -- $(FLOW_COMMON) flow/handoff.tcl flow/clock_report.tcl $(FINAL_DB) $(HANDOFF_SPEF) \
+	  $(HANDOFF_DIR)/pmi_engine_func.sdc
+
+$(HANDOFF_DIR)/pmi_engine.lef: $(HANDOFF_WORK)/views.sha
 	@echo "hand-off views"
-	@mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_DIR)/pmi_engine_views.sdc
+	grep -v '^set_driving_cell' $(HANDOFF_DIR)/pmi_engine_func.sdc > $(HANDOFF_WORK)/pmi_engine_views.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  spef=$(CURDIR)/$(FINAL_DIR)/pmi_engine_$$corner.spef; test -f $$spef || spef=$(CURDIR)/$(FINAL_DIR)/pmi_engine_slow.spef; \
-	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(FINAL_DB) SDC_VIEWS=$(CURDIR)/$(HANDOFF_DIR)/pmi_engine_views.sdc \
-	    SPEF=$$spef OUT_DIR=$(CURDIR)/$(HANDOFF_DIR) \
-	    $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(FINAL_DB) SDC_VIEWS=$(CURDIR)/$(HANDOFF_WORK)/pmi_engine_views.sdc \
+	    SPEF=$(CURDIR)/$(HANDOFF_SPEF) OUT_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	    $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
 	done
-	$(LAYOUT_ENV) LAYOUT_CORNERS=typ IN_DB=$(CURDIR)/$(FINAL_DB) SPEF=$(CURDIR)/$(FINAL_DIR)/pmi_engine_slow.spef \
-	  $(LAYOUT_RUN) flow/clock_report.tcl > $(HANDOFF_DIR)/clocks_typ.log 2>&1 || { tail -20 $(HANDOFF_DIR)/clocks_typ.log; exit 1; }
-	@grep '^clock pin slew' $(HANDOFF_DIR)/clocks_typ.log
-	cp $(FINAL_DIR)/pmi_engine.v $(FINAL_DIR)/pmi_engine_*.spef $(FINAL_DIR)/pmi_engine_func.sdc $(FINAL_DIR)/pmi_engine_shift.sdc \
-	  $(FINAL_GDS) $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	$(LAYOUT_ENV) LAYOUT_CORNERS=typ IN_DB=$(CURDIR)/$(FINAL_DB) SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
+	  $(LAYOUT_RUN) flow/clock_report.tcl > $(HANDOFF_WORK)/clocks_typ.log 2>&1 || { tail -20 $(HANDOFF_WORK)/clocks_typ.log; exit 1; }
+	@grep '^clock pin slew' $(HANDOFF_WORK)/clocks_typ.log
+
+# Committed copies of the views, and their check against the pin plan and the netlist's ports
+VIEWS_DIR ?= views
+
+views: handoff_views
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/
+
+check_views:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --netlist $(FINAL_DIR)/pmi_engine.v --flow flow
+
+# The whole hand-off, after the sign-off run: the views, the GDS, and the netlist and parasitics that
+# sign-off timed, each corner's SPEF under the views' corner name
+SIGNOFF_RUN ?= $(BUILD)/signoff/pmi_engine
+
+handoff: handoff_views $(HANDOFF_SEQ)
+	python3 scripts/collect_handoff.py --signoff $(SIGNOFF_RUN) --def $(FINAL_DEF) --gds $(FINAL_GDS) --spef $(HANDOFF_SPEF) \
+	  --out $(HANDOFF_DIR)
+
+# Timing of the hand-off as an integrator reads it, one corner a session, against the sign-off run
+HANDOFF_TIMING := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing/$(mode)_$(corner).tsv))
+
+$(HANDOFF_WORK)/timing/%.tsv: scripts/handoff_timing.tcl scripts/handoff_libs.tcl $(HANDOFF_DIR)/pmi_engine.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pmi_engine_$(corner).spef) $(HANDOFF_SDCS) $(HANDOFF_SEQ)
+	@mkdir -p $(@D)
+	FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  OUT=$(CURDIR)/$@.part sta -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_WORK)/timing/$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/timing/$*.log; exit 1; }
+	mv $@.part $@
+
+check_handoff: handoff
+	$(MAKE) --no-print-directory $(HANDOFF_TIMING)
+	python3 scripts/compare_slack.py --signoff $(SIGNOFF_RUN) --timing $(HANDOFF_WORK)/timing
 
 # Picture of the routed design
 image_final: $(FINAL_DIR)/pmi_engine.png
@@ -213,4 +281,4 @@ $(FINAL_DIR)/pmi_engine.png: $(FINAL_GDS) scripts/routed_image.tcl
 	@test -s $@ && test $$(stat -c %s $@) -lt 300000 || { echo "picture missing or over 300 KB" >&2; exit 1; }
 
 # Everything from RTL to the ECO's GDS and the hand-off views
-signoff_layout: $(ECO_DB) handoff image_final
+signoff_layout: $(ECO_DB) handoff_views image_final
