@@ -93,6 +93,31 @@ modes = ["func"]
 from = ["apb_rst_n", "core_rst_n"]
 reason = "asserted asynchronously through the synchronizers' clear, so every register behind a synchronizer sees the reset fall at once; it is released only by the synchronizer's last stage, in the registers' own clock"
 
+# Hand-off views, rebuilt from the final layout by make handoff_views
+[[rebuilt]]
+committed = "views/pmi_engine.lef"
+built = "build/handoff/pmi_engine.lef"
+
+[[rebuilt]]
+committed = "views/pmi_engine_slow.lib"
+built = "build/handoff/pmi_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/pmi_engine_fast.lib"
+built = "build/handoff/pmi_engine_fast.lib"
+
+[[rebuilt]]
+committed = "views/pmi_engine_func.sdc"
+built = "build/handoff/pmi_engine_func.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift.sdc"
+built = "build/handoff/pmi_engine_shift.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_north_pins.txt"
+built = "build/handoff/pmi_engine_north_pins.txt"
+
 # Faults for the project's own checks
 [[fault]]
 name = "turned_macro"
