@@ -258,20 +258,19 @@ handoff: handoff_views $(HANDOFF_SEQ)
 	python3 scripts/collect_handoff.py --signoff $(SIGNOFF_RUN) --def $(FINAL_DEF) --gds $(FINAL_GDS) --spef $(HANDOFF_SPEF) \
 	  --out $(HANDOFF_DIR)
 
-# Timing of the hand-off as an integrator reads it, one corner a session, against the sign-off run
-HANDOFF_TIMING := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing/$(mode)_$(corner).tsv))
-
-$(HANDOFF_WORK)/timing/%.tsv: scripts/handoff_timing.tcl scripts/handoff_libs.tcl $(HANDOFF_DIR)/pmi_engine.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pmi_engine_$(corner).spef) $(HANDOFF_SDCS) $(HANDOFF_SEQ)
-	@mkdir -p $(@D)
-	FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	  OUT=$(CURDIR)/$@.part sta -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_WORK)/timing/$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/timing/$*.log; exit 1; }
-	mv $@.part $@
+# Timing of the hand-off as an integrator reads it, one mode and corner a session, against the sign-off run
+HANDOFF_TIMING_DIR := $(HANDOFF_WORK)/timing
 
 check_handoff: handoff
-	$(MAKE) --no-print-directory $(HANDOFF_TIMING)
-	python3 scripts/compare_slack.py --signoff $(SIGNOFF_RUN) --timing $(HANDOFF_WORK)/timing
+	@mkdir -p $(HANDOFF_TIMING_DIR)
+	rm -f $(HANDOFF_TIMING_DIR)/*.tsv
+	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	  echo "hand-off timing, $$mode at $$corner"; \
+	  FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) MODE=$$mode CORNER=$$corner OUT=$(CURDIR)/$(HANDOFF_TIMING_DIR)/$${mode}_$$corner.tsv \
+	    sta -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_TIMING_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { rm -f $(HANDOFF_TIMING_DIR)/$${mode}_$$corner.tsv; tail -20 $(HANDOFF_TIMING_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	python3 scripts/compare_slack.py --signoff $(SIGNOFF_RUN) --timing $(HANDOFF_TIMING_DIR)
 
 # Picture of the routed design
 image_final: $(FINAL_DIR)/pmi_engine.png
