@@ -87,6 +87,8 @@ ROUTE_DB := $(ROUTE_DIR)/pmi_engine.odb
 FINAL_DB := $(FINAL_DIR)/pmi_engine.odb
 FINAL_DEF := $(FINAL_DIR)/pmi_engine.def
 FINAL_GDS := $(FINAL_DIR)/pmi_engine.gds
+ECO_DIR := $(BUILD)/eco
+ECO_DB := $(ECO_DIR)/pmi_engine.odb
 
 .PHONY: cts grt route gds
 
@@ -117,15 +119,13 @@ $(GRT_DB): $(GRT_DIR)/inputs.sha
 $(ROUTE_DIR)/inputs.sha: $(GRT_DB) FORCE
 	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/drt.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRT_DB)
 
-# The routed views go to the final folder too; the ECO stage writes them there again.
+# Only the ECO writes the final folder, so that a rerouted layout never stands there in its place.
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
 	@echo "detailed route"
-	@mkdir -p $(ROUTE_DIR) $(FINAL_DIR)
+	@mkdir -p $(ROUTE_DIR)
 	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(GRT_DB) OUT_DIR=$(CURDIR)/$(ROUTE_DIR) \
 	  $(LAYOUT_RUN) flow/drt.tcl > $(ROUTE_DIR)/drt.log 2>&1 || { tail -20 $(ROUTE_DIR)/drt.log; exit 1; }
 	@grep -E '^(routing markers|worst slack|tns)' $(ROUTE_DIR)/drt.log
-	cp $(ROUTE_DIR)/pmi_engine.def $(ROUTE_DIR)/pmi_engine.v $(ROUTE_DIR)/pmi_engine_*.sdc $(ROUTE_DIR)/pmi_engine_*.spef $(FINAL_DIR)/
-	cp $(ROUTE_DIR)/pmi_engine.odb $(FINAL_DB)
 
 # GDS: the final DEF streamed with the standard cells' layouts. The SRAM models have no layout,
 # so their cells stay empty.
@@ -139,7 +139,7 @@ PYTHON_EXE ?= python3
 
 gds: $(FINAL_GDS)
 
-$(FINAL_DIR)/gds_inputs.sha: $(ROUTE_DB) FORCE
+$(FINAL_DIR)/gds_inputs.sha: $(ECO_DB) FORCE
 	@scripts/stamp.sh $@ -- scripts/gds_merge.py $(FINAL_DEF)
 
 $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha
@@ -151,8 +151,6 @@ $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha
 
 # ECO on the routed design, in shift mode and then the functional one. Each pass extracts its own
 # wires, so that the layout never depends on an earlier sign-off run in the build folder.
-ECO_DIR := $(BUILD)/eco
-ECO_DB := $(ECO_DIR)/pmi_engine.odb
 
 .PHONY: eco handoff image_final signoff_layout
 
@@ -175,7 +173,6 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha
 	@grep -E '^(parasitics|ECO|routing markers|worst slack|tns)' $(ECO_DIR)/eco_func.log
 	cp $(ECO_DIR)/pmi_engine.def $(ECO_DIR)/pmi_engine.v $(ECO_DIR)/pmi_engine_*.sdc $(ECO_DIR)/pmi_engine_*.spef $(FINAL_DIR)/
 	cp $(ECO_DIR)/pmi_engine.odb $(FINAL_DB)
-	$(MAKE) --no-print-directory gds
 
 # Hand-off views, from the final layout alone, so that sign-off's rebuilt check finds them: LEF abstract,
 # Liberty at each corner (one corner a session), the SDC of both modes and the north-edge pins. They rest
@@ -280,4 +277,4 @@ $(FINAL_DIR)/pmi_engine.png: $(FINAL_GDS) scripts/routed_image.tcl
 	@test -s $@ && test $$(stat -c %s $@) -lt 300000 || { echo "picture missing or over 300 KB" >&2; exit 1; }
 
 # Everything from RTL to the ECO's GDS and the hand-off views
-signoff_layout: $(ECO_DB) handoff_views image_final
+signoff_layout: $(ECO_DB) $(FINAL_GDS) handoff_views image_final
