@@ -2,70 +2,213 @@ Integration notes
 =================
 
 These notes are for the chip integrator. ``pmi_engine`` is one flat ASAP7 block
-that sits against the CSI stream switch on its north edge. What is seen at the
-pins is specified in the PMI engine interface specification; this page covers
-placement, clocks, power and the views that are handed over.
+that sits against the CSI stream switch on its north edge. What the pins do is
+specified in the PMI engine interface specification. This page gives what the
+integrator needs to place, clock, power, test and time the block, with figures
+from the layout of run 007, which the flow rebuilds from a clean checkout.
 
-Placement and pins
+The estimate buffer's register file (fakeregfile_128x64) is laid out and
+signed off against a copy of its abstract whose M4 supply stripes stop
+0.096 um from the edges, and the memory provider's macro must match that copy.
+The shipped abstract puts them 0.024 um from the pins, which no route can reach
+within the M4 spacing rules (run 003).
+
+Outline and pins
+----------------
+
+The die is 199.638 x 166.590 um (33,257.7 um2, 1.20:1, long side north) and
+the core 197.478 x 164.430 um, with its origin at 1.08, 1.08 um. The stream
+switch abuts the north edge, which carries every stream pin and ``hold_in`` on
+M5, in the order of the stream switch (``flow/pins_north.txt``). The west edge
+carries APB, both clocks and resets and the scan ports on M4. The south and
+east edges have no pins, so the DSP cluster and the memory subsystem can abut
+them. Signals use M1 to M7 only; M8 and M9 are left to the modem's grid.
+
+Each pin is a 0.024 um wide shape on its layer's track, flush with the die
+edge. The table gives each run of pins in order along its edge, with the first
+and last centre and the pitch.
+
+.. include:: pin_table.inc
+
+Clocks and budgets
 ------------------
 
-The block is a rectangle of about 1.2:1 with the long side north. Its outline
-is set in ``flow/settings.tcl`` and is frozen at RTL freeze. The stream switch
-abuts the north edge, which carries every stream pin and ``hold_in`` on M5 in
-the order of ``flow/pins_north.txt``: the ingress from the west end, then
-``hold_in``, then the egress. The west edge carries APB, both clocks and
-resets and the scan ports on M4. The south and east edges have no pins, so the
-DSP cluster and the memory subsystem can abut them without routing into the
-block.
-
-Signals use M1 to M7 only. M8 and M9 are left free for the modem's grid.
-
-Clocks and timing budgets
--------------------------
-
-==============  ==========  =========================================
+==============  ==========  ================================================
 Clock           Period      Relation
-==============  ==========  =========================================
-``core_clk``    889 ps      the engine
-``apb_clk``     5 ns        asynchronous to ``core_clk``
-==============  ==========  =========================================
+==============  ==========  ================================================
+``core_clk``    889 ps      the engine; 10 ns in scan shift
+``apb_clk``     5 ns        asynchronous to ``core_clk``; 10 ns in scan shift
+==============  ==========  ================================================
 
-Port budgets count from the mean clock arrival at the block's port registers,
-so the integrator balances the top's clock to that mean, not to the pin.
+Port budgets count from the mean clock arrival at the block's own registers
+(clock gates and macros left out), so the integrator balances the top's clock
+to that mean, not to the clock pin. In run 007 the means are:
 
-===============================  ======  ======  =================
-Ports                            Input   Output  Clock
-===============================  ======  ======  =================
-``s_axis_*``                     400 ps  400 ps  ``core_clk``
-``m_axis_*``                     400 ps  356 ps  ``core_clk``
+============  ==========  ==========  ==========
+Clock         SS          TT          FF
+============  ==========  ==========  ==========
+``core_clk``  235.4 ps    170.7 ps    135.1 ps
+``apb_clk``   75.9 ps     55.7 ps     43.9 ps
+============  ==========  ==========  ==========
+
+The core clock tree has 57.6 ps of skew, and its port registers arrive within
+38.8 ps of the mean. The worst slew at a register clock pin is 43.3 ps at TT.
+
+===============================  ======  ======  ===============  ==========
+Ports                            Input   Output  Clock            Load
+===============================  ======  ======  ===============  ==========
+``s_axis_*``                     400 ps  400 ps  ``core_clk``     4 fF
+``m_axis_*``                     400 ps  356 ps  ``core_clk``     4 fF
 ``hold_in``                      444 ps          ``core_clk``
-``apb_p*``                       2.5 ns  2.5 ns  ``apb_clk``
-``scan_*``                       30%     30%     their chain's clock
-===============================  ======  ======  =================
+``apb_p*``                       2.5 ns  2.5 ns  ``apb_clk``      10 fF
+``scan_*`` of chains 0 to 7      30%     30%     ``core_clk``     10 fF
+``scan_in[8]``, ``scan_out[8]``  30%     30%     ``apb_clk``      10 fF
+===============================  ======  ======  ===============  ==========
 
-Inputs are characterized with a BUFx4_ASAP7_75t_L driver, outputs with 4 fF on
-the north edge and 10 fF on the west edge. In scan shift both clocks run at
-10 ns and every port has 30% of the period.
+A budget is the delay outside the block, from the mean arrival, that the block
+allows; the minimum input delay is 0 on every port. Inputs are timed with a
+BUFx4_ASAP7_75t_L driver. ``core_rst_n`` and ``apb_rst_n`` are asynchronous:
+their assertion has one period of the receiving clock and their release is
+synchronized inside. In scan shift both clocks run at 10 ns and every port has
+30% of the period.
 
-The stream switch must reset its ports to the engine together with
-``core_rst_n``, because AXI4-Stream cannot abort a transfer. Both resets need
-at least four cycles of their own clock.
+``hold_in`` is not only a port register. The pin drives one port buffer
+(BUFx2_ASAP7_75t_L, 0.38 to 0.52 fF of pin at SS plus 0.10 fF of wire), and
+the buffer feeds both the register ``hold_q`` and the egress's load enable,
+because the egress may load a new word only at an edge where ``hold_in`` is
+low. Its worst setup slack is +109.8 ps at SS, into the enable of the egress
+output clock gate, with the whole 444 ps input budget spent outside; its worst
+hold slack is +20.9 ps at FF. The switch's owner must therefore meet the
+444 ps budget on ``hold_in`` as on any other input.
+
+Resets
+------
+
+Each clock has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer in its own domain. Each must be held for at
+least four cycles of its own clock, alone or together. After ``core_rst_n``
+rises, the ingress accepts a beat from the third ``core_clk`` edge on; after
+``apb_rst_n`` rises, the first APB access may start at the third ``apb_clk``
+edge. A core reset alone ends any report in flight. AXI4-Stream cannot abort a
+transfer, so the stream switch must reset its ports to the engine together
+with ``core_rst_n``. An APB reset alone returns the registers to their reset
+values and leaves a report in flight running. In scan shift (``scan_mode`` at
+1) the synchronizers are bypassed and the reset pins act directly.
+
+Scan
+----
+
+With ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns, every
+flip-flop but the six of the reset synchronizers is on one of nine chains.
+``scan_en`` makes every scan flop take its scan input and holds every clock
+gate open; ``scan_mode`` bypasses the reset synchronizers. In functional mode
+both are held at 0 and ``scan_out`` has no function. The chains' order and
+polarity follow the placement and are those of run 007:
+
+=====  ================  =================  ============  =======  ========
+Chain  Input             Output             Clock         Flops    Polarity
+=====  ================  =================  ============  =======  ========
+0-6    ``scan_in[k]``    ``scan_out[k]``    ``core_clk``  1,394    true
+7      ``scan_in[7]``    ``scan_out[7]``    ``core_clk``  1,395    inverted
+8      ``scan_in[8]``    ``scan_out[8]``    ``apb_clk``   113      inverted
+=====  ================  =================  ============  =======  ========
+
+A chain is "inverted" when an odd number of its links run through the scan
+flops' inverting output, so that what leaves ``scan_out`` is the complement of
+what was shifted in. The scan shift simulation (``make scan_sim``) shifts a
+pattern through every chain of the final netlist and checks length and
+polarity.
 
 Power
 -----
 
-The supply pins are the M7 straps of ``VDD`` and ``VSS``. The modem's M8
-straps land on them. The block's own static drop, fed over those pins, must
-stay under 2% of the supply on each rail. The modem's drop through M8 and M9
-comes on top, so the chip's budget for the block's rails is the block's share
+The supply pins are the M7 straps of ``VDD`` and ``VSS``, which run the full
+height of the core: 18 of ``VDD`` and 19 of ``VSS``, each 0.544 um wide, every
+10.8 um for each net, interleaved (the second table under the pins above gives
+their places). The modem's M8 straps land on them.
+
+On the sustained workload the block draws 72.8 mW at SS, 62.3 mW of it in the
+SRAMs (an estimate, since their views are typical only). Fed over all its M7
+pins, its own static drop is 0.98% of the supply on ``VDD`` (6.9 mV) and 0.86%
+on ``VSS``, against a limit of 2% per rail. The drop through the modem's M8
+and M9 comes on top, so the chip's budget for the block's rails is this share
 plus the grid's.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of the frozen design under
-``build/handoff/``: the routed GDS, the block's LEF abstract, Liberty timing
-views for the slow and fast corners (each written in a session of its own
-corner), the scan-inserted netlist, SPEF at each corner, the SDC of both modes
-and the north-edge pin file. None of these is committed; the Makefile rebuilds
-them from the repository.
+The block is handed over as the files below. ``make handoff_views`` builds the
+committed views from the final layout, before the sign-off run, and
+``make views`` copies them into ``views/``, where sign-off's ``rebuilt`` check
+holds them equal to a fresh build. After the whole sign-off run,
+``make handoff`` adds the GDS, the netlist and the parasitics that sign-off
+timed to ``build/handoff/``, and it stops if that run read another layout.
+``make check_handoff`` times the hand-off as an integrator would and compares
+it with sign-off, and ``make check_views`` checks the views' pins and ports
+against the pin plan and the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Mode
+     - Corner
+   * - ``pmi_engine.lef`` (committed)
+     - LEF abstract, pins and obstructions
+     - all
+     - all
+   * - ``pmi_engine_slow.lib`` (committed)
+     - Liberty timing view
+     - func
+     - SS, 0.63 V, 100 C
+   * - ``pmi_engine_fast.lib`` (committed)
+     - Liberty timing view
+     - func
+     - FF, 0.77 V, 0 C
+   * - ``pmi_engine_typ.lib``
+     - Liberty timing view
+     - func
+     - TT, 0.70 V, 25 C
+   * - ``pmi_engine_func.sdc``, ``pmi_engine_shift.sdc`` (committed)
+     - constraints
+     - func, shift
+     - every corner
+   * - ``pmi_engine_north_pins.txt`` (committed)
+     - north pins with layer and centre
+     - all
+     - all
+   * - ``pmi_engine.gds``
+     - routed layout (the SRAMs as empty cells)
+     - all
+     - all
+   * - ``pmi_engine.v``
+     - scan-inserted netlist that sign-off timed
+     - all
+     - all
+   * - ``pmi_engine_slow.spef``, ``_typ``, ``_fast``
+     - parasitics that sign-off timed
+     - all
+     - one extraction serves every corner
+   * - ``lib/asap7sc7p5t_SEQ_*.lib``
+     - sequential cells for timing the netlist
+     - all
+     - SS, TT, FF
+
+The project's constraints count each port budget from the mean clock arrival
+at the block's registers, which they get from the sign-off command's helper in
+the session at hand. The hand-off SDCs name that register instead: one for
+each clock, chosen with SS, TT and FF loaded so that it lies nearest the mean
+at all three (``u_solver.g_pair[2].stored_y_re[1][21]$_DFF_P_/CLK`` for
+``core_clk`` and ``u_regs.prdata_q[29]$_DFFE_PP_/CLK`` for ``apb_clk``). Every
+budget is stated as ``-clock CLOCK -reference_pin`` that register's clock pin,
+the clocks are propagated, and nothing is sourced. Times are in ps and
+capacitances in fF, as in the ASAP7 libraries.
+
+To time the block alone, read the kit's libraries with the sequential ones from
+``lib/``, then the netlist, the corner's SPEF and the mode's SDC, one corner a
+session, with the SDC's derates. The kit's own sequential libraries make the
+clock gates' arc depend on their enables, so most registers would go untimed
+in scan shift; the copies drop that condition. Timed this way (run 009), every
+worst slack lies within 1 ps of sign-off's, in both modes and at every corner.
+The Liberty views describe functional mode only.

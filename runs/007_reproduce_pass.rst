@@ -65,12 +65,12 @@ gate, it reported ``780 start and end pairs, 779 single-cycle core_clk checks,
 From, to                                    Pairs  Setup, SS   Hold, FF
 ==========================================  =====  ==========  ==========
 stall flops, to 80 clock gate enables       780    +269.1 ps   +124.6 ps
-stall flops, to the nine macros' pins                +244.2 ps   +30.4 ps
-stall flops, to the wrappers' registers              +295.4 ps
+stall flops, to the nine macros' pins              +244.2 ps   +30.4 ps
+stall flops, to the wrappers' registers            +295.4 ps
 ``u_iter`` read, to the lanes' broadcast    816    +239.5 ps
-``u_iter`` read, anywhere                            +239.5 ps   +187.2 ps
+``u_iter`` read, anywhere                          +239.5 ps   +187.2 ps
 covariance banks, to the lanes' operands    1,040  +79.1 ps
-covariance banks, anywhere                           +65.4 ps    +202.3 ps
+covariance banks, anywhere                         +65.4 ps    +202.3 ps
 ``hold_in``                                 6      +109.8 ps   +20.9 ps
 ==========================================  =====  ==========  ==========
 
