@@ -98,3 +98,12 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - not run
      - not run
      - core 32,471
+   * - 009_record_with_views
+     - cf7025d
+     - whole sign-off (PASS) with the views, recorded; hand-off timing
+     - +37.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 18,686 (58.0%)
