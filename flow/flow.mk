@@ -200,7 +200,7 @@ $(HANDOFF_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 
 # Parasitics
 $(HANDOFF_WORK)/extract.sha: $(FINAL_GDS) FORCE
-	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/handoff_extract.tcl $(FINAL_DEF) $(REGFILE_LEF)
+	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/handoff_extract.tcl scripts/handoff_libs.tcl $(FINAL_DEF) $(REGFILE_LEF)
 
 $(HANDOFF_SPEF): $(HANDOFF_WORK)/extract.sha
 	@echo "hand-off parasitics"

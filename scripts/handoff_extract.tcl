@@ -1,14 +1,8 @@
 # Parasitics of the final layout as sign-off extracts them: openroad -exit scripts/handoff_extract.tcl,
 # with FLOW_DIR, MACRO_LEF_DIR, LAYOUT_DEF and SPEF set
 source $::env(FLOW_DIR)/settings.tcl
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro $macro_masters {
-  set lef $platform_dir/lef/$macro.lef
-  if {[file exists $::env(MACRO_LEF_DIR)/$macro.lef]} { set lef $::env(MACRO_LEF_DIR)/$macro.lef }
-  read_lef $lef
-}
+source [file dirname [info script]]/handoff_libs.tcl
+handoff_read_lefs
 read_def $::env(LAYOUT_DEF)
 
 # The technology LEF gives the cuts no resistance. The platform's values are set on the layers

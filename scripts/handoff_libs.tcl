@@ -1,3 +1,16 @@
+# Technology, cell and macro abstracts, with the run-time copies of MACRO_LEF_DIR where they exist
+proc handoff_read_lefs {} {
+  upvar #0 platform_dir platform_dir macro_masters macro_masters
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  foreach macro $macro_masters {
+    set lef $platform_dir/lef/$macro.lef
+    if {[file exists $::env(MACRO_LEF_DIR)/$macro.lef]} { set lef $::env(MACRO_LEF_DIR)/$macro.lef }
+    read_lef $lef
+  }
+}
+
 # Liberty files of one corner (SS, TT or FF) for timing the hand-off: the kit's, with the sequential
 # views from the hand-off's lib folder, where the clock gates pass a held-open clock
 proc handoff_libraries {tag seq_dir} {

@@ -2,14 +2,7 @@
 # openroad -exit scripts/handoff_sdc.tcl, with FLOW_DIR, MACRO_LEF_DIR, LAYOUT_DEF, SPEF, LIB_DIR, SDC and OUT set
 source $::env(FLOW_DIR)/settings.tcl
 source [file dirname [info script]]/handoff_libs.tcl
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-foreach macro $macro_masters {
-  set lef $platform_dir/lef/$macro.lef
-  if {[file exists $::env(MACRO_LEF_DIR)/$macro.lef]} { set lef $::env(MACRO_LEF_DIR)/$macro.lef }
-  read_lef $lef
-}
+handoff_read_lefs
 
 # Every corner in one session
 set corners {slow typ fast}
