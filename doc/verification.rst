@@ -573,6 +573,12 @@ given text. The three that need a layout are planted only in a release run.
        the four-state reset check above
      - ``ERROR 11.112 ns cycle 12: m_axis_tvalid is x``
 
-A release run takes no ``--only``, so the four were last seen caught by
-``signoff run signoff/pmi_engine.toml --only faults`` with the release marks
-taken out of the entries (4 of 4 items in 38 s).
+The release run (run 010) planted all four and caught each one (``faults``,
+4 of 4 items in 35 s). A whole run without ``--release`` plants only the lost
+reset.
+
+The project's other scripts that pass or fail were each seen to fail once on
+a bad input, outside sign-off: the path report on constraints with a
+multicycle path added from ``hold_q`` (run 007), the hand-off timing
+comparison on a hand-off SDC with one budget changed, and the view check on
+views with two pins swapped, a clock flag removed and a pin moved (run 009).

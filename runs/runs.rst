@@ -107,3 +107,12 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 18,686 (58.0%)
+   * - 010_release_1_0
+     - 73fbf58
+     - release run from a fresh clone (PASS at the release bars); hand-off timing
+     - +37.4
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 18,686 (58.0%)
