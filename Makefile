@@ -44,6 +44,7 @@ own_checks: check_floorplan
 	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/final/pmi_engine.v
 	$(MAKE) xcheck
 	$(MAKE) path_report
+	$(MAKE) check_views
 
 # Stall, broadcast and covariance paths on sign-off's parasitics, one corner a session; fails where an
 # exception reaches them

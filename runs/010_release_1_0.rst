@@ -82,6 +82,12 @@ The worst paths (``make timing_excerpt RUN="run 010"``) are those of run 007:
    shift, FF, hold
         10.6  apb_clk   apb_pwdata[1] (input) -> u_regs.thresh[1]
 
+The view check was not yet among the own checks of this commit, so it was run
+by hand on the release build afterwards (``make check_views``, and with
+``VIEWS_DIR=build/handoff`` on the views just built): both passed, with 370
+ports, 265 north and 105 west pins, Liberty at SS and FF, and both clocks. It
+is part of ``make own_checks`` from the next commit on.
+
 The hand-off in ``build/handoff/`` holds the GDS, the LEF abstract, Liberty at
 SS, TT and FF, the netlist and SPEF that sign-off timed, both hand-off SDCs,
 the north pin file and the sequential libraries for timing the netlist. Timed
