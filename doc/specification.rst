@@ -496,5 +496,5 @@ Die    199.638 x 166.590 um    33,258 um2
 
 The core is 3,657 sites by 609 rows with a 1.08 um margin to the die on every
 side. It comes from the measured cell area at the starting utilization of 54%
-(section Floorplan), 1.20:1 with the long side north. The routed design fills
-it to 57.9% (cells, taps and macros over the core).
+(section Floorplan), 1.20:1 with the long side north. The routed design of the
+release run (run 010) fills it to 58.0% (cells, taps and macros over the core).
