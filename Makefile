@@ -90,3 +90,10 @@ $(UNITS_IMAGE): $(FINAL_DB) scripts/unit_image.tcl scripts/unit_image.py
 pin_table:
 	@mkdir -p $(PATH_DIR)
 	python3 scripts/pin_table.py $(FINAL_DEF) --run "$(RUN)" > $(PATH_DIR)/pin_table.inc
+
+# Cells that each layout stage adds, by cause
+.PHONY: added_cells
+added_cells:
+	@mkdir -p $(PATH_DIR)
+	openroad -no_splash -threads $(NUM_THREADS) -python -exit scripts/count_added_cells.py $(BUILD) > $(PATH_DIR)/added_cells.txt
+	@cat $(PATH_DIR)/added_cells.txt
