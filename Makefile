@@ -51,7 +51,7 @@ own_checks: check_floorplan
 SIGNOFF_DIR := $(BUILD)/signoff/pmi_engine
 PATH_DIR := $(BUILD)/paths
 .PHONY: path_report timing_excerpt turnaround
-path_report:
+path_report: $(FLOW_SEQ)
 	@mkdir -p $(PATH_DIR)
 	for pair in slow:SS fast:FF; do corner=$${pair%:*}; tag=$${pair#*:}; \
 	  test -f $(SIGNOFF_DIR)/parasitics/$$tag.spef || { echo "no sign-off parasitics at $$tag" >&2; exit 1; }; \

@@ -8,10 +8,21 @@ PLACE_DEF := $(PLACE_DIR)/3_place.def
 PLACE_NETLIST := $(PLACE_DIR)/3_place.v
 FUNC_SDC := constraints/pmi_engine_func.sdc
 SHIFT_SDC := constraints/pmi_engine_shift.sdc
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Run-time copies of the sequential libraries whose clock gates pass a held-open clock, so that the
+# flow times every register behind a gate in scan shift, as sign-off and the hand-off do
+SEQ_LIB_DIR := $(BUILD)/libs
+FLOW_SEQ := $(foreach tag,SS TT FF,$(foreach vt,LVT SLVT,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SEQ)
+
+$(SEQ_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/icg_liberty.py $< $@
 
 MACRO_LEF_DIR := $(BUILD)/macros
-LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(CURDIR)/$(FUNC_SDC) MACRO_LEF_DIR=$(CURDIR)/$(MACRO_LEF_DIR)
+LAYOUT_ENV = FLOW_DIR=$(CURDIR)/flow NUM_THREADS=$(NUM_THREADS) SDC_FUNC=$(CURDIR)/$(FUNC_SDC) MACRO_LEF_DIR=$(CURDIR)/$(MACRO_LEF_DIR) \
+  SEQ_LIB_DIR=$(CURDIR)/$(SEQ_LIB_DIR)
 
 # Run-time copy of the 128x64 register file's LEF
 # Its M4 supply stripes reach to 0.048 um from the pin edge, beside pins at the same height, and every
@@ -27,7 +38,7 @@ $(REGFILE_LEF): scripts/macro_lef.py
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 
-$(FLOOR_DIR)/inputs.sha: $(SYNTH_NETLIST) $(REGFILE_LEF) FORCE
+$(FLOOR_DIR)/inputs.sha: $(SYNTH_NETLIST) $(REGFILE_LEF) $(FLOW_SEQ) FORCE
 	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
 	  flow/pins_north.txt flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC) $(SYNTH_NETLIST) $(REGFILE_LEF)
 
@@ -37,7 +48,7 @@ $(FLOORPLAN_DB): $(FLOOR_DIR)/inputs.sha
 	$(LAYOUT_ENV) NETLIST=$(CURDIR)/$(SYNTH_NETLIST) OUT_DIR=$(CURDIR)/$(FLOOR_DIR) \
 	  $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOOR_DIR)/floorplan.log 2>&1 || { tail -20 $(FLOOR_DIR)/floorplan.log; exit 1; }
 
-$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) $(FLOW_SEQ) FORCE
 	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/place_checks.tcl \
 	  $(FUNC_SDC) $(SHIFT_SDC) $(FLOORPLAN_DB)
 
@@ -52,7 +63,7 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha
 
 # Placement gate on any placed database (PLACE_GATE_DB, and the SDCs by FUNC_SDC and SHIFT_SDC)
 PLACE_GATE_DB ?= $(CURDIR)/$(PLACE_DB)
-place_gate:
+place_gate: $(FLOW_SEQ)
 	@mkdir -p $(PLACE_DIR)
 	$(LAYOUT_ENV) IN_DB=$(PLACE_GATE_DB) SDC=$(abspath $(FUNC_SDC)) LAYOUT_CHECKS=1 \
 	  $(LAYOUT_RUN) flow/place_checks.tcl > $(PLACE_DIR)/gate_func.log 2>&1; status=$$?; \
@@ -96,7 +107,7 @@ cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
 
-$(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
+$(CTS_DIR)/inputs.sha: $(PLACE_DB) $(FLOW_SEQ) FORCE
 	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/cts.tcl $(FUNC_SDC) $(PLACE_DB)
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
@@ -106,7 +117,7 @@ $(CTS_DB): $(CTS_DIR)/inputs.sha
 	  $(LAYOUT_RUN) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
 	@grep -E '^(worst slack|tns)' $(CTS_DIR)/cts.log | tail -4
 
-$(GRT_DIR)/inputs.sha: $(CTS_DB) FORCE
+$(GRT_DIR)/inputs.sha: $(CTS_DB) $(FLOW_SEQ) FORCE
 	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/grt.tcl $(FUNC_SDC) $(CTS_DB)
 
 $(GRT_DB): $(GRT_DIR)/inputs.sha
@@ -116,7 +127,7 @@ $(GRT_DB): $(GRT_DIR)/inputs.sha
 	  $(LAYOUT_RUN) flow/grt.tcl > $(GRT_DIR)/grt.log 2>&1 || { tail -20 $(GRT_DIR)/grt.log; exit 1; }
 	@grep -E '^(worst slack|tns)' $(GRT_DIR)/grt.log | tail -4
 
-$(ROUTE_DIR)/inputs.sha: $(GRT_DB) FORCE
+$(ROUTE_DIR)/inputs.sha: $(GRT_DB) $(FLOW_SEQ) FORCE
 	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/drt.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRT_DB)
 
 # Only the ECO writes the final folder, so that a rerouted layout never stands there in its place.
@@ -129,7 +140,6 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
 
 # GDS: the final DEF streamed with the standard cells' layouts. The SRAM models have no layout,
 # so their cells stay empty.
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -156,7 +166,7 @@ $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha
 
 eco: $(ECO_DB)
 
-$(ECO_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+$(ECO_DIR)/inputs.sha: $(ROUTE_DB) $(FLOW_SEQ) FORCE
 	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/eco.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB)
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha
@@ -221,7 +231,7 @@ $(HANDOFF_DIR)/pmi_engine_%.sdc: $(HANDOFF_WORK)/sdc_%.sha
 
 # Liberty, LEF and north pins. The views' SDC drops set_driving_cell, which would add the input
 # buffer's delay into every arc of the model.
-$(HANDOFF_WORK)/views.sha: $(FINAL_GDS) $(HANDOFF_SPEF) $(HANDOFF_DIR)/pmi_engine_func.sdc FORCE
+$(HANDOFF_WORK)/views.sha: $(FINAL_GDS) $(HANDOFF_SPEF) $(HANDOFF_DIR)/pmi_engine_func.sdc $(FLOW_SEQ) FORCE
 	@scripts/stamp.sh $@ -- $(FLOW_COMMON) flow/handoff.tcl flow/clock_report.tcl $(FINAL_DB) $(HANDOFF_SPEF) \
 	  $(HANDOFF_DIR)/pmi_engine_func.sdc
 

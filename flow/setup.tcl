@@ -15,6 +15,7 @@ foreach macro $macro_masters {
 }
 
 # Slow corner for setup, fast corner for hold; the SRAMs have one typical view, used at both.
+# The sequential libraries are the run-time copies whose clock gates pass a held-open clock.
 # A session that writes timing views loads one corner alone (LAYOUT_CORNERS).
 set corner_tags {slow SS fast FF typ TT}
 set corners {slow fast}
@@ -25,10 +26,10 @@ foreach corner $corners {
   set tag [dict get $corner_tags $corner]
   foreach vt $slow_vts {
     foreach lib [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
-                      OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
-                      SEQ_${vt}_${tag}_nldm_220123.lib] {
+                      OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz] {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_$lib
     }
+    read_liberty -corner $corner $::env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   }
   foreach macro $macro_masters {
     read_liberty -corner $corner $lib_dir/$macro.lib
