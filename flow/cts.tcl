@@ -25,27 +25,26 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -sink_clustering_size $clock_leaf_fanout
 
-# Leaves of each tree: nets behind clock buffers alone that reach register clock pins
 proc is_register {inst} { regexp {^(SDFH|DFF)} [[$inst getMaster] getName] }
-proc tree_leaves {net} {
-  set leaves {}
-  set registers 0
+
+# SRAM clock pins on the register tree
+# Each macro gets a buffer of its own beside its clock pins, fed from the nearest net one level below
+# the root buffer, where the clock gates hang. The macros then take their clock 20 to 45 ps (SS) before
+# the registers that write them, which covers most of their 50 ps of input hold without hold buffers;
+# fed beside the register leaves, five of them came up to 45 ps late and took about 1,000.
+proc tree_level {net depth} {
+  if {$depth == 0} { return [list $net] }
+  set nets {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[is_register $inst]} {
-      incr registers
-    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend leaves {*}[tree_leaves [[$inst findITerm Y] getNet]]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend nets {*}[tree_level [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
     }
   }
-  if {$registers} { lappend leaves $net }
-  return $leaves
+  return $nets
 }
 
-# SRAM clock pins on the register tree
-# Each macro gets a buffer of its own beside its clock pins, fed from the net that feeds the nearest
-# leaf buffer, so that it sees about the registers' latency without loading that leaf.
 set macro_pins {}
 foreach {name pin_name root} $macro_clocks { dict lappend macro_pins $name $pin_name }
 dict for {name pin_names} $macro_pins {
@@ -53,19 +52,18 @@ dict for {name pin_names} $macro_pins {
   set root [lindex $macro_clocks [expr {[lsearch -exact $macro_clocks $name] + 2}]]
   set pins [lmap pin_name $pin_names { $inst findITerm $pin_name }]
   lassign [[lindex $pins 0] getAvgXY] found x y
-  set best ""
+  set feed ""
   set best_distance 1e30
-  foreach leaf [tree_leaves [$block findNet $root]] {
-    set driver [[$leaf getFirstOutput] getInst]
+  foreach net [tree_level [$block findNet $root] $macro_clock_depth] {
+    set driver [[$net getFirstOutput] getInst]
     lassign [$driver getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best_distance} {
-      set best $driver
+      set feed $net
       set best_distance $distance
     }
   }
-  if {$best eq ""} { error "no leaf of $root for $name" }
-  set feed [[$best findITerm A] getNet]
+  if {$feed eq ""} { error "no net of $root at depth $macro_clock_depth for $name" }
   foreach pin $pins { $pin connect $feed }
   set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
   set dbu [$block getDbUnitsPerMicron]
@@ -73,7 +71,7 @@ dict for {name pin_names} $macro_pins {
   insert_buffer -buffer_cell $macro_clock_buffer -location $location \
     -load_pins [lmap pin_name $pin_names { get_pins $name/$pin_name }] \
     -buffer_name [string map {. _} $name]_clk -net_name [string map {. _} $name]_clk
-  puts [format "macro clock %s fed from %s, leaf %s %.1f um away" $name [$feed getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "macro clock %s fed from %s, driver %.1f um away" $name [$feed getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Short gated clocks

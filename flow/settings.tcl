@@ -81,6 +81,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set gated_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
+# Buffers from the clock port to the net that feeds the macro clock buffers, the root buffer included
+set macro_clock_depth 2
 set clock_max_skew 30
 set clock_max_slew 60
 set clock_leaf_fanout 24
