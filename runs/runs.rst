@@ -116,3 +116,12 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 18,686 (58.0%)
+   * - 011_macro_and_port_hold, macro clocks one level below the root
+     - a1939ea
+     - global route, against a baseline from the release placement
+     - +24.1 (+31.0 before)
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 18,547 (18,704 before)
