@@ -90,6 +90,8 @@ foreach inst [$block getInsts] {
 }
 puts "short gated clocks given a leaf buffer: $untreed"
 
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -108,7 +108,7 @@ grt: $(GRT_DB)
 route: $(ROUTE_DB)
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DB) $(FLOW_SEQ) FORCE
-	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/cts.tcl $(FUNC_SDC) $(PLACE_DB)
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/cts.tcl flow/scan_reorder.tcl $(FUNC_SDC) $(PLACE_DB)
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	@echo "clock tree"

@@ -73,29 +73,89 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Chains of one clock: equal strips in x, each walked up and down in bands of 10 um
-proc order_chains {insts count dbu} {
-  set placed [lmap inst $insts { list $inst {*}[centre $inst] }]
-  set placed [lsort -integer -index 1 $placed]
-  set total [llength $placed]
-  set chains {}
-  set band [expr {10 * $dbu}]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set first [expr {$chain * $total / $count}]
-    set last [expr {($chain + 1) * $total / $count - 1}]
-    set strip [lrange $placed $first $last]
-    set walk {}
-    foreach item $strip {
-      lassign $item inst x y
-      set row [expr {$y / $band}]
-      set key [expr {$row % 2 ? -$x : $x}]
-      lappend walk [list $inst $row $key]
+# The clock gate behind a register, or the clock port for an ungated one
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
-    set walk [lsort -integer -index 2 $walk]
-    set walk [lsort -integer -index 1 $walk]
-    lappend chains [lmap item $walk { lindex $item 0 }]
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Serpentine walk through a set of flops, in bands of 10 um, starting at the corner nearest a point
+proc serpentine {placed dbu from_x from_y} {
+  set band [expr {10 * $dbu}]
+  set best {}
+  set best_distance {}
+  foreach {up right} {1 1 1 0 0 1 0 0} {
+    set walk {}
+    foreach item $placed {
+      lassign $item inst x y
+      set row [expr {$up ? $y / $band : -($y / $band)}]
+      set forward [expr {($row % 2 == 0) == $right}]
+      lappend walk [list $inst $row [expr {$forward ? $x : -$x}] $x $y]
+    }
+    set walk [lsort -integer -index 1 [lsort -integer -index 2 $walk]]
+    lassign [lrange [lindex $walk 0] 3 4] x y
+    set distance [expr {abs($x - $from_x) + abs($y - $from_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $walk
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Chains of one clock
+# A link between registers of different clock gates carries the skew between the gates' subtrees,
+# which hold repair pads with buffers. So the flops of each gate are walked together, the gates are
+# visited nearest first from the scan ports, and the one sequence is cut into chains balanced to one flop.
+proc order_chains {insts count dbu from} {
+  set groups {}
+  foreach inst $insts {
+    dict lappend groups [clock_gate $inst] [list $inst {*}[centre $inst]]
+  }
+  lassign $from x y
+  set sequence {}
+  while {[dict size $groups]} {
+    set nearest ""
+    set nearest_distance {}
+    dict for {gate placed} $groups {
+      foreach item $placed {
+        set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+          set nearest $gate
+          set nearest_distance $distance
+        }
+      }
+    }
+    set walk [serpentine [dict get $groups $nearest] $dbu $x $y]
+    dict unset groups $nearest
+    lappend sequence {*}[lmap item $walk { lindex $item 0 }]
+    lassign [lrange [lindex $walk end] 3 4] x y
+  }
+  set total [llength $sequence]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend chains [lrange $sequence [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
   }
   return $chains
+}
+
+# Mean location of some ports
+proc port_centre {block names} {
+  set xs {}
+  set ys {}
+  foreach name $names {
+    set box [[$block findBTerm $name] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
 proc output_net {block inst pin} {
@@ -108,8 +168,10 @@ proc output_net {block inst pin} {
   return $net
 }
 
-set chains [concat [order_chains [dict get $flops core_clk] $core_chains $dbu] \
-                   [order_chains [dict get $flops apb_clk] $apb_chains $dbu]]
+set core_ports {}
+for {set chain 0} {$chain < $core_chains} {incr chain} { lappend core_ports "scan_in\[$chain\]" }
+set chains [concat [order_chains [dict get $flops core_clk] $core_chains $dbu [port_centre $block $core_ports]] \
+                   [order_chains [dict get $flops apb_clk] $apb_chains $dbu [port_centre $block [list "scan_in\[$core_chains\]"]]]]
 set chain_index 0
 foreach chain $chains {
   # Keep a synchronizer's first stage off the end of the chain
