@@ -61,6 +61,31 @@ path_report: $(FLOW_SEQ)
 	  grep '^path report' $(PATH_DIR)/single_cycle_$$tag.log; \
 	done
 
+# Hold slack of every endpoint at FF under the flow's own parasitic estimates and under sign-off's,
+# on the final layout in both modes, and at the clock tree and global route stages on their own layouts
+HOLD_DIR := $(BUILD)/hold
+HOLD_RUNS := $(foreach mode,func shift,$(foreach parasitics,placement global_route extraction signoff,final:$(parasitics):$(mode))) \
+  cts:placement:func grt:global_route:func
+.PHONY: hold_compare
+hold_compare: $(FLOW_SEQ)
+	@for file in $(FINAL_DB) $(CTS_DB) $(GRT_DB) $(SIGNOFF_DIR)/parasitics/FF.spef \
+	  $(SIGNOFF_DIR)/timing/func/FF/sta.tsv $(SIGNOFF_DIR)/timing/shift/FF/sta.tsv; do \
+	  test -s $$file || { echo "hold_compare: $$file is missing" >&2; exit 1; }; \
+	done
+	@mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/*.tsv
+	for run in $(HOLD_RUNS); do IFS=: read stage parasitics mode <<< "$$run"; \
+	  case $$stage in final) db=$(FINAL_DB);; cts) db=$(CTS_DB);; grt) db=$(GRT_DB);; esac; \
+	  name=$${stage}_$${parasitics}_$$mode; echo "hold slack, $$stage layout, $$parasitics, $$mode"; \
+	  $(LAYOUT_ENV) LAYOUT_CORNERS=fast IN_DB=$(CURDIR)/$$db SDC=$(CURDIR)/constraints/pmi_engine_$$mode.sdc PARASITICS=$$parasitics \
+	    SPEF=$(CURDIR)/$(SIGNOFF_DIR)/parasitics/FF.spef OUT=$(CURDIR)/$(HOLD_DIR)/$$name.tsv \
+	    $(LAYOUT_RUN) scripts/hold_slack.tcl > $(HOLD_DIR)/$$name.log 2>&1 \
+	    || { rm -f $(HOLD_DIR)/$$name.tsv; tail -5 $(HOLD_DIR)/$$name.log; exit 1; }; \
+	  grep '^hold slack:' $(HOLD_DIR)/$$name.log; \
+	done
+	python3 scripts/hold_compare.py --hold $(HOLD_DIR) --signoff $(SIGNOFF_DIR) > $(HOLD_DIR)/hold_compare.txt; \
+	  status=$$?; cat $(HOLD_DIR)/hold_compare.txt; exit $$status
+
 # Worst paths of the last sign-off run, and the worst solver turnaround over its testbench runs
 timing_excerpt:
 	@mkdir -p $(PATH_DIR)
