@@ -117,7 +117,7 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 18,686 (58.0%)
    * - 011_macro_and_port_hold, macro clocks one level below the root
-     - a1939ea
+     - 38a7234
      - global route, against a baseline from the release placement
      - +24.1 (+31.0 before)
      - 0
@@ -125,3 +125,12 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - not run
      - 18,547 (18,704 before)
+   * - 012_hold_margin
+     - 141bcad
+     - hold at FF of the release layout under each of the flow's estimates and sign-off's
+     - n/a
+     - n/a
+     - +10.6
+     - not run
+     - not run
+     - 18,686 (58.0%)
