@@ -74,7 +74,7 @@ set place_density 0.62
 set utilization_tolerance 4.0
 
 # Clock tree
-# The sign-off check holds registers on port paths to 30 ps of the mean arrival, and the clock pins'
+# The sign-off check holds registers on port paths to 5% of the period (44 ps) of the mean arrival, and the clock pins'
 # slew to 60 ps at the typical corner; the tree aims at both at the slow corner.
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -95,12 +95,14 @@ set layer_adjustments {M2-M3 0.25 M4-M7 0.10}
 # Timing repair
 set cts_setup_margin 10
 set grt_setup_margin 5
-# The macros want 50 ps of hold at their inputs, which the libraries give; the margin covers the
-# difference between the tree here and the extracted one at sign-off.
+# Hold margins from run 012, which set the flow's hold slack against sign-off's at every FF endpoint.
+# On global routes the flow reads hold up to 28 ps better than sign-off, 9 ps at the 99th percentile,
+# so 10 ps leaves about 120 endpoints to the ECO. The placement estimate strays further (50 ps worst,
+# 13 ps at the 99th percentile), but the global route pass follows it, so it keeps the same margin.
 set hold_margin 10
-# The ECO runs in shift mode first, where the resets keep their removal checks, and in the
-# functional mode last. Shift hold is already held by the functional repair of the same scan paths.
-set eco_hold_margin {shift 2 func 10}
+# The ECO's extraction reads hold at most 6.5 ps better than sign-off in either mode. Scan links need
+# 5 ps and the other pins 7, but a repair pass takes one margin, so both modes use 7.
+set eco_hold_margin {shift 7 func 7}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
