@@ -420,9 +420,13 @@ Scan
 Synthesis maps every flop to DFFHQN, and the floorplan swaps each one for its
 scan twin (SDFH, which has only an inverted output, so the chains invert).
 Placement stitches eight ``core_clk`` chains of 1,394 or 1,395 flops and one
-``apb_clk`` chain of 113 by location, and ``scan_en`` gets a buffer tree of its
-own. The six flops of the three reset synchronizers are the only flops outside
-the chains, and no chain ends on a synchronizer's first stage.
+``apb_clk`` chain of 113, and ``scan_en`` gets a buffer tree of its own. The
+flops of each clock gate are walked together and the gates are visited nearest
+first from the scan ports, because a link between two gates carries the skew
+between their subtrees and takes hold buffers. Once the tree is built, each
+gate's run of a chain is walked again leaf by leaf, keeping every chain's
+flops and ends. The six flops of the three reset synchronizers are the only
+flops outside the chains, and no chain ends on a synchronizer's first stage.
 
 Floorplan
 ---------

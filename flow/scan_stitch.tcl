@@ -1,4 +1,4 @@
-# Scan chains stitched by location after global placement, and scan_en's own buffer tree
+# Scan chains stitched gate by gate after global placement, and scan_en's own buffer tree
 # Eight core_clk chains and one apb_clk chain, balanced to one flop. The reset synchronizers have no
 # scan flop. No chain ends on a synchronizer's first stage, because its output must feed its second
 # stage alone in functional mode.
