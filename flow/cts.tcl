@@ -93,6 +93,9 @@ puts "short gated clocks given a leaf buffer: $untreed"
 source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # Port budgets follow the tree from here on
+# Their reference register is picked from the clock arrivals as the SDC is read, so the wires are
+# estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

@@ -2,9 +2,15 @@
 source $::env(FLOW_DIR)/setup.tcl
 
 read_db $::env(IN_DB)
+set mode $::env(ECO_MODE)
+
+# Parasitics
+# The port budgets take their reference register from the clock arrivals when the SDC is read, so
+# the wires are extracted first, as sign-off reads its SPEF first. Read before them, the reference
+# came out up to 10 ps off sign-off's at the input ports (run 014).
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 set ::clock_tree_built 1
 read_sdc $::env(SDC_ECO)
-set mode $::env(ECO_MODE)
 set_propagated_clock [all_clocks]
 
 set out $::env(OUT_DIR)
@@ -12,9 +18,6 @@ set reports $out/reports
 file delete -force $reports
 file mkdir $reports
 set block [ord::get_db_block]
-
-# Parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 
 report_worst_slack -max
 report_tns -max

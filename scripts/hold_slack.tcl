@@ -9,11 +9,19 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 
 # Parasitics and constraints
-# The flow's stages read the SDC before they estimate, so the port budgets take their reference
-# register from a layout without wires. Sign-off reads its SPEF first, and so does this script on
-# sign-off's parasitics, so that the reference is chosen on the same wires.
-if {$parasitics eq "signoff"} {
-  read_spef $::env(SPEF)
+# The port budgets take their reference register from the clock arrivals as the SDC is read. Sign-off
+# and the ECO read their parasitics first, and the clock tree stage reads the SDC again after a
+# placement estimate, so this script does the same. The global route stage reads the SDC before it
+# routes, so its reference comes from a layout without wires.
+switch $parasitics {
+  signoff { read_spef $::env(SPEF) }
+  extraction { extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing }
+  placement {
+    set ::clock_tree_built 0
+    read_sdc $::env(SDC)
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+  }
 }
 tee -variable sdc_log "read_sdc $::env(SDC)"
 if {[regexp -line {^.*(not found|Error|ERROR).*$} $sdc_log line]} { error "read_sdc: $line" }
@@ -46,9 +54,6 @@ switch $parasitics {
     }
     puts "global route: $wires nets routed again"
     estimate_parasitics -global_routing
-  }
-  extraction {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   }
 }
 
