@@ -100,9 +100,11 @@ set grt_setup_margin 5
 # so 10 ps leaves about 120 endpoints to the ECO. The placement estimate strays further (50 ps worst,
 # 13 ps at the 99th percentile), but the global route pass follows it, so it keeps the same margin.
 set hold_margin 10
-# The ECO's extraction reads hold at most 6.5 ps better than sign-off in either mode. Scan links need
-# 5 ps and the other pins 7, but a repair pass takes one margin, so both modes use 7.
-set eco_hold_margin {shift 7 func 7}
+# The ECO's extraction reads hold at most 7.2 ps better than sign-off in either mode (run 014, with
+# the port budgets' reference picked on extracted wires). Scan links need 4 ps and the other pins 8,
+# but a repair pass takes one margin, and the SI pins took only 67 of the ECO's buffers at 7 ps, so
+# both modes use 8.
+set eco_hold_margin {shift 8 func 8}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
