@@ -171,3 +171,22 @@ that shows it.
        channel.
      - Both lanes read every bank, and neither other row tried gained.
      - run 008
+   * - Scan chains are stitched gate by gate at placement and walked leaf by
+       leaf once the tree is built, keeping each chain's flops and ends.
+     - A link between two clock gates or two leaves carries their skew, and
+       the hold repair pads it. Stitched by location, 7,499 hold buffers sat
+       on SI pins.
+     - run 013 (SI hold buffers by step) and ``make scan_sim``
+   * - Each macro's clock buffer is fed one level below the root buffer, so
+       the macros take their clock ahead of the registers that write them.
+     - A register's clock-to-output misses the macros' 50 ps of input hold by
+       about 16 ps. The earlier clock covers it and adds setup to the bank
+       reads, the tighter side.
+     - run 011 (960 to 73 hold buffers at the macro inputs at global route)
+   * - The flow's hold margins are 10 ps after the tree and at global route
+       and 8 ps in the ECO, and the ECO and the tree stage read the SDC after
+       their parasitics.
+     - Measured against sign-off at every FF endpoint. The port budgets'
+       reference register is picked when the SDC is read, which must see the
+       wires, as sign-off's does.
+     - runs 012 and 014

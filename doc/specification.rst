@@ -483,6 +483,42 @@ meet only one or two mesh stripes. With 21.6 um straps and the mesh alone the
 drop at ``u_iter`` was 3.7% (run 004 under ``runs/``). The static drop is analysed with the block fed over its M7
 pins, and must stay under 2% on each rail.
 
+Clock tree and hold
+-------------------
+
+Each clock gets one tree from the tree builder, with the SRAM clock pins
+taken off. Each macro then gets a buffer of its own beside its clock pins, fed
+from the nearest net one level below the root buffer, where the clock gates
+hang. The macros so take their clock 20 to 45 ps (SS) ahead of the registers
+that write them. That covers most of their 50 ps of input hold, which a
+register's clock-to-output alone misses by about 16 ps, and it gives the bank
+reads setup slack that the write side can spare (run 011). Fed beside the
+register leaves as in release 1.0, five macros came up to 28 ps late at FF,
+and their inputs took about 1,000 hold buffers.
+
+Hold is repaired three times, each time to a margin over the flow's own
+estimate, which was measured against sign-off at every FF endpoint (runs 012
+and 014):
+
+====================  =====================  ============================  ======
+Pass                  Parasitics             Optimism against sign-off     Margin
+====================  =====================  ============================  ======
+after the clock tree  placement estimate     13 to 20 ps, 99th percentile  10 ps
+at global route       global routes          9 to 12 ps, 99th percentile   10 ps
+ECO, shift and func   the flow's extraction  6.5 to 7.2 ps, worst case     8 ps
+====================  =====================  ============================  ======
+
+The ranges span the layouts of release 1.0 and of the gate-wise chains. Only
+the ECO's margin covers the worst case. The earlier passes would need 37 to
+69 ps for that, which would pad nearly every endpoint, and each is followed by
+a pass on better parasitics, so their 10 ps leaves a few hundred endpoints to
+the ECO. The scan links alone would need 4 ps in the
+ECO, but a repair pass takes one margin. The stream inputs keep their hold
+buffers, since their budget of ``-min 0`` against the mean arrival leaves
+about 20 ps between the reference register's early arrival and the capturing
+register's late one at FF, and an input needs about 35 ps of path against the
+10 to 15 ps of its port buffer and wire (run 011).
+
 RTL freeze
 ----------
 

@@ -134,3 +134,30 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - not run
      - not run
      - 18,686 (58.0%)
+   * - 013_scan_chains_by_gate, four steps
+     - 52bd00f, 3c262fa
+     - ECO (flow's own figures)
+     - +38.4 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 18,256 (grt, step 1)
+   * - 014_signoff_gate_chains, first run (views not renewed)
+     - 3c262fa
+     - whole sign-off (FAIL, rebuilt)
+     - +48.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 17,971
+   * - 014_signoff_gate_chains, second run (record not renewed)
+     - 8c979d9
+     - whole sign-off (FAIL, record)
+     - +41.5
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 17,944 (55.7%)
