@@ -153,7 +153,7 @@ Without the four buffers the slack would be about -18 ps. Clearing these
 buffers would take the port registers about 30 ps earlier than they are now
 at FF, which is about 50 ps at SS. Sign-off's port skew check holds registers on port paths
 to 44.45 ps of the mean (5% of the period, its report reads "at most
-0.04445"), not to the 30 ps that the clock tree settings quote. At release the
+0.04445"), not to the 30 ps that the clock tree settings quoted until then. At release the
 worst stood at +38.8 ps at SS (``u_egress.read_ptr[2]``), which left 5.7 ps on
 the late side and about 29 ps on the early side for the registers on input
 paths. A branch of their own for the

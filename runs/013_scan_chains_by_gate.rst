@@ -61,6 +61,12 @@ between leaves of one gate and 26 on links within one leaf, where the leaf's
 own wire spreads the arrivals. The other 12 are on links through other
 buffers.
 
+The reorder traces every chain from its ``scan_in`` and stops when a chain
+forks, misses its ``scan_out`` or loses a flop. On the placed database with
+one SI pin cut, it stopped as intended: at the first flop of chain 3 with
+``scan chain 3 has no flops``, and at its second with ``scan chain 3 ends at
+u_solver.shifted_re[1][20], off scan_out``.
+
 What was not checked
 --------------------
 

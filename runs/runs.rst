@@ -161,3 +161,21 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 17,944 (55.7%)
+   * - 015_record_gate_chains, record run from a fresh clone
+     - 0cf85c6
+     - whole sign-off (PASS), record written; hand-off timing (1.5 ps, a miss)
+     - +41.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 17,947 (55.7%)
+   * - 016_release_1_1
+     - 6c5bda8
+     - release run from a fresh clone (PASS at the release bars); hand-off timing (1.5 ps, a miss)
+     - +41.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 17,947 (55.7%)
