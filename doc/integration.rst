@@ -5,7 +5,7 @@ These notes are for the chip integrator. ``pmi_engine`` is one flat ASAP7 block
 that sits against the CSI stream switch on its north edge. What the pins do is
 specified in the PMI engine interface specification. This page gives what the
 integrator needs to place, clock, power, test and time the block, with figures
-from the layout of run 007, which the flow rebuilds from a clean checkout.
+from the layout of run 015, which the flow rebuilds from a clean checkout.
 
 The estimate buffer's register file (fakeregfile_128x64) is laid out and
 signed off against a copy of its abstract whose M4 supply stripes stop
@@ -42,17 +42,20 @@ Clock           Period      Relation
 
 Port budgets count from the mean clock arrival at the block's own registers
 (clock gates and macros left out), so the integrator balances the top's clock
-to that mean, not to the clock pin. In run 007 the means are:
+to that mean, not to the clock pin. In run 015 the means are:
 
 ============  ==========  ==========  ==========
 Clock         SS          TT          FF
 ============  ==========  ==========  ==========
-``core_clk``  235.4 ps    170.7 ps    135.1 ps
-``apb_clk``   75.9 ps     55.7 ps     43.9 ps
+``core_clk``  250.7 ps    182.8 ps    144.0 ps
+``apb_clk``   75.9 ps     55.7 ps     43.8 ps
 ============  ==========  ==========  ==========
 
-The core clock tree has 57.6 ps of skew, and its port registers arrive within
-38.8 ps of the mean. The worst slew at a register clock pin is 43.3 ps at TT.
+The core clock tree has 57.4 ps of skew, and its port registers arrive within
+35.9 ps of the mean. The worst slew at a register clock pin is 45.4 ps at TT.
+The SRAMs are clocked from one level below the root buffer, 20 to 45 ps (SS)
+ahead of the registers that write them, which covers most of their input
+hold.
 
 ===============================  ======  ======  ===============  ==========
 Ports                            Input   Output  Clock            Load
@@ -76,9 +79,9 @@ synchronized inside. In scan shift both clocks run at 10 ns and every port has
 (BUFx2_ASAP7_75t_L, 0.38 to 0.52 fF of pin at SS plus 0.10 fF of wire), and
 the buffer feeds both the register ``hold_q`` and the egress's load enable,
 because the egress may load a new word only at an edge where ``hold_in`` is
-low. Its worst setup slack is +109.8 ps at SS, into the enable of the egress
+low. Its worst setup slack is +51.0 ps at SS, into the enable of the egress
 output clock gate, with the whole 444 ps input budget spent outside; its worst
-hold slack is +20.9 ps at FF. The switch's owner must therefore meet the
+hold slack is +39.1 ps at FF (run 015). The switch's owner must therefore meet the
 444 ps budget on ``hold_in`` as on any other input.
 
 Resets
@@ -103,7 +106,7 @@ flip-flop but the six of the reset synchronizers is on one of nine chains.
 ``scan_en`` makes every scan flop take its scan input and holds every clock
 gate open; ``scan_mode`` bypasses the reset synchronizers. In functional mode
 both are held at 0 and ``scan_out`` has no function. The chains' order and
-polarity follow the placement and are those of run 007:
+polarity are those of run 015:
 
 =====  ================  =================  ============  =======  ========
 Chain  Input             Output             Clock         Flops    Polarity
@@ -127,7 +130,7 @@ height of the core: 18 of ``VDD`` and 19 of ``VSS``, each 0.544 um wide, every
 10.8 um for each net, interleaved (the second table under the pins above gives
 their places). The modem's M8 straps land on them.
 
-On the sustained workload the block draws 72.8 mW at SS, 62.3 mW of it in the
+On the sustained workload the block draws 72.6 mW at TT, 62.3 mW of it in the
 SRAMs (an estimate, since their views are typical only). Fed over all its M7
 pins, its own static drop is 0.98% of the supply on ``VDD`` (6.9 mV) and 0.86%
 on ``VSS``, against a limit of 2% per rail. The drop through the modem's M8
@@ -199,8 +202,8 @@ The project's constraints count each port budget from the mean clock arrival
 at the block's registers, which they get from the sign-off command's helper in
 the session at hand. The hand-off SDCs name that register instead: one for
 each clock, chosen with SS, TT and FF loaded so that it lies nearest the mean
-at all three (``u_solver.g_pair[2].stored_y_re[1][21]$_DFF_P_/CLK`` for
-``core_clk`` and ``u_regs.prdata_q[29]$_DFFE_PP_/CLK`` for ``apb_clk``). Every
+at all three (``u_solver.inner_term_re[18]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_regs.prdata_q[25]$_DFFE_PP_/CLK`` for ``apb_clk``). Every
 budget is stated as ``-clock CLOCK -reference_pin`` that register's clock pin,
 the clocks are propagated, and nothing is sourced. Times are in ps and
 capacitances in fF, as in the ASAP7 libraries.
@@ -209,6 +212,10 @@ To time the block alone, read the kit's libraries with the sequential ones from
 ``lib/``, then the netlist, the corner's SPEF and the mode's SDC, one corner a
 session, with the SDC's derates. The kit's own sequential libraries make the
 clock gates' arc depend on their enables, so most registers would go untimed
-in scan shift; the copies drop that condition. Timed this way (run 009), every
-worst slack lies within 1 ps of sign-off's, in both modes and at every corner.
+in scan shift; the copies drop that condition. Timed this way (run 015), every
+worst slack lies within 0.21 ps of sign-off's but four at SS: the port outputs'
+setup and hold in ``func`` read 1.3 and 1.5 ps worse, and a recovery and a
+setup check in ``shift`` with 6.2 ns of slack read 1.3 ps better. Sign-off
+picks the reference register in each corner's session, and on this layout no
+one register lies that close to the mean at all three corners.
 The Liberty views describe functional mode only.

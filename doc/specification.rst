@@ -445,22 +445,22 @@ pairs whose M4 pin edges face each other across a 30 um side channel:
 of the selected word and lane 1 the high half, so they sit in the 70 um centre
 channel between the pairs, one on each side of ``u_iter``: lane 1 to the west
 (centroid at about 82, 21 um) and lane 0 to the east (117, 23 um). ``u_iter``
-stands just above them, 17 to 23 um from each lane's centre, because its read
+stands just above them, 18 to 24 um from each lane's centre, because its read
 word must reach every lane's broadcast register in one cycle. Each lane lies
 about 18 um clear of the back of its nearer wideband bank (``u_cov_wb0`` for lane
 1, ``u_cov_wb1`` for lane 0) and 34 to 100 um from the four read-pin edges.
 The side channels hold the banks' pin wiring with the hold buffers at their
 inputs, and otherwise beam-fit logic in the west and solver logic in the east;
 no lane cell is placed there. These positions come from the routed layout of
-run 007 (the unit picture, ``runs/units.png``).
+run 015 (the unit picture, ``runs/units.png``).
 
 A lane in a side channel would sit at one pair's pins and 100 um or more from
 the other pair, so the centre channel is the place that serves both lanes. Two
 other south rows were tried at placement in run 008: the pairs moved 18 um
 inward with 12 um channels, and the wideband banks turned to face the centre.
 Neither improved the worst path from a bank to a lane, so the row stays as it
-is. At sign-off the bank-to-lane reads keep 79 ps of setup slack and the
-iterate broadcast 240 ps, against 37 ps on the worst path of the block.
+is. At sign-off (run 015) the bank-to-lane reads keep 80 ps of setup slack and
+the iterate broadcast 404 ps, against 41 ps on the worst path of the block.
 
 The three eigenvector RAMs stand in the upper right with their pins west
 toward the beam fit, and the estimate buffer under the ingress pins. Every
@@ -537,4 +537,5 @@ Die    199.638 x 166.590 um    33,258 um2
 The core is 3,657 sites by 609 rows with a 1.08 um margin to the die on every
 side. It comes from the measured cell area at the starting utilization of 54%
 (section Floorplan), 1.20:1 with the long side north. The routed design of the
-release run (run 010) fills it to 58.0% (cells, taps and macros over the core).
+record run of release 1.1 (run 015) fills it to 55.7% (cells, taps and macros
+over the core), against 58.0% in release 1.0.

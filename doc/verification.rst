@@ -573,8 +573,8 @@ given text. The three that need a layout are planted only in a release run.
        the four-state reset check above
      - ``ERROR 11.112 ns cycle 12: m_axis_tvalid is x``
 
-The release run (run 010) planted all four and caught each one (``faults``,
-4 of 4 items in 35 s). A whole run without ``--release`` plants only the lost
+The release runs of 1.0 and 1.1 (runs 010 and 016) planted all four and
+caught each one (``faults``, 4 of 4 items in 35 s). A whole run without ``--release`` plants only the lost
 reset.
 
 The project's other scripts that pass or fail were each seen to fail once on
@@ -582,3 +582,6 @@ a bad input, outside sign-off: the path report on constraints with a
 multicycle path added from ``hold_q`` (run 007), the hand-off timing
 comparison on a hand-off SDC with one budget changed, and the view check on
 views with two pins swapped, a clock flag removed and a pin moved (run 009).
+The hold comparison failed on a missing SPEF, an unparsed slack and a cut
+table (run 012), and the scan reorder after the clock tree stopped on a chain
+cut at its first and at its second flop (run 013).
