@@ -31,5 +31,6 @@ for all corners). That miss stays listed in the README and the release notes.
 What was not run
 ----------------
 
-Nothing beyond ``make signoff`` and ``make check_handoff``. CI's own command
-(``.ci/run``) ran on the landed commit, not on this clone.
+Nothing beyond ``make signoff`` and ``make check_handoff`` in this clone.
+``.ci/run`` passed with an empty ``HOME`` on a fresh clone of commit 5bc604c,
+which holds these records, in 7 min 44 s.
