@@ -45,6 +45,7 @@ own_checks: check_floorplan
 	$(MAKE) xcheck
 	$(MAKE) path_report
 	$(MAKE) check_views
+	$(MAKE) check_handoff
 
 # Stall, broadcast and covariance paths on sign-off's parasitics, one corner a session; fails where an
 # exception reaches them

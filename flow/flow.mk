@@ -192,14 +192,15 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SPEF := $(HANDOFF_WORK)/pmi_engine.spef
 HANDOFF_SEQ := $(foreach tag,SS TT FF,$(foreach vt,LVT SLVT,$(HANDOFF_DIR)/lib/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
-HANDOFF_SDCS := $(HANDOFF_DIR)/pmi_engine_func.sdc $(HANDOFF_DIR)/pmi_engine_shift.sdc
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pmi_engine_$(mode)_$(corner).sdc))
 HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow MACRO_LEF_DIR=$(CURDIR)/$(MACRO_LEF_DIR) LAYOUT_DEF=$(CURDIR)/$(FINAL_DEF)
 OPENROAD_RUN = openroad -no_splash -no_init -threads $(NUM_THREADS) -exit
-VIEW_FILES := pmi_engine.lef pmi_engine_slow.lib pmi_engine_fast.lib pmi_engine_func.sdc pmi_engine_shift.sdc \
-  pmi_engine_north_pins.txt
+VIEW_FILES := pmi_engine.lef pmi_engine_slow.lib pmi_engine_fast.lib pmi_engine_shift_slow.lib pmi_engine_shift_fast.lib \
+  $(notdir $(HANDOFF_SDCS)) pmi_engine_north_pins.txt
 
 .PHONY: handoff_views views check_views handoff check_handoff
-.SECONDARY: $(HANDOFF_WORK)/sdc_func.sha $(HANDOFF_WORK)/sdc_shift.sha
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_$(mode)_$(corner).sha))
 
 handoff_views: $(HANDOFF_DIR)/pmi_engine.lef $(HANDOFF_SDCS)
 
@@ -217,31 +218,36 @@ $(HANDOFF_SPEF): $(HANDOFF_WORK)/extract.sha
 	$(HANDOFF_ENV) SPEF=$(CURDIR)/$@ $(OPENROAD_RUN) scripts/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
 
-# SDC of each mode with its budget references named
+# SDC of each mode and corner with its budget references named (stem MODE_CORNER)
 $(HANDOFF_WORK)/sdc_%.sha: $(HANDOFF_SPEF) $(HANDOFF_SEQ) FORCE
-	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/handoff_sdc.tcl scripts/handoff_libs.tcl constraints/pmi_engine_$*.sdc \
-	  $(HANDOFF_SPEF) $(HANDOFF_SEQ)
+	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/handoff_sdc.tcl scripts/handoff_libs.tcl \
+	  constraints/pmi_engine_$(firstword $(subst _, ,$*)).sdc $(HANDOFF_SPEF) $(HANDOFF_SEQ)
 
 $(HANDOFF_DIR)/pmi_engine_%.sdc: $(HANDOFF_WORK)/sdc_%.sha
 	@echo "hand-off SDC, $*"
-	$(HANDOFF_ENV) SPEF=$(CURDIR)/$(HANDOFF_SPEF) LIB_DIR=$(CURDIR)/$(HANDOFF_DIR)/lib SDC=$(CURDIR)/constraints/pmi_engine_$*.sdc \
+	$(HANDOFF_ENV) SPEF=$(CURDIR)/$(HANDOFF_SPEF) LIB_DIR=$(CURDIR)/$(HANDOFF_DIR)/lib \
+	  SDC=$(CURDIR)/constraints/pmi_engine_$(firstword $(subst _, ,$*)).sdc CORNER=$(lastword $(subst _, ,$*)) \
 	  OUT=$(CURDIR)/$@ $(OPENROAD_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	@grep '^reference of' $(HANDOFF_WORK)/sdc_$*.log
 
-# Liberty, LEF and north pins. The views' SDC drops set_driving_cell, which would add the input
-# buffer's delay into every arc of the model.
-$(HANDOFF_WORK)/views.sha: $(FINAL_GDS) $(HANDOFF_SPEF) $(HANDOFF_DIR)/pmi_engine_func.sdc $(FLOW_SEQ) FORCE
+# Liberty of both modes, LEF and north pins. A view is written from its mode's SDC at its corner without
+# set_driving_cell, which would add the input buffer's delay into every arc of the model. The shift
+# views are written at the slow and fast corners only.
+HANDOFF_VIEW_RUNS := $(foreach corner,$(HANDOFF_CORNERS),func:$(corner)) shift:slow shift:fast
+
+$(HANDOFF_WORK)/views.sha: $(FINAL_GDS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(FLOW_SEQ) FORCE
 	@scripts/stamp.sh $@ -- $(FLOW_COMMON) flow/handoff.tcl flow/clock_report.tcl $(FINAL_DB) $(HANDOFF_SPEF) \
-	  $(HANDOFF_DIR)/pmi_engine_func.sdc
+	  $(HANDOFF_SDCS)
 
 $(HANDOFF_DIR)/pmi_engine.lef: $(HANDOFF_WORK)/views.sha
 	@echo "hand-off views"
-	grep -v '^set_driving_cell' $(HANDOFF_DIR)/pmi_engine_func.sdc > $(HANDOFF_WORK)/pmi_engine_views.sdc
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(FINAL_DB) SDC_VIEWS=$(CURDIR)/$(HANDOFF_WORK)/pmi_engine_views.sdc \
-	    SPEF=$(CURDIR)/$(HANDOFF_SPEF) OUT_DIR=$(CURDIR)/$(HANDOFF_DIR) \
-	    $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/views_$$corner.log; exit 1; }; \
+	for run in $(HANDOFF_VIEW_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
+	  grep -v '^set_driving_cell' $(HANDOFF_DIR)/pmi_engine_$${mode}_$$corner.sdc > $(HANDOFF_WORK)/pmi_engine_views_$${mode}_$$corner.sdc; \
+	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(FINAL_DB) MODE=$$mode \
+	    SDC_VIEWS=$(CURDIR)/$(HANDOFF_WORK)/pmi_engine_views_$${mode}_$$corner.sdc SPEF=$(CURDIR)/$(HANDOFF_SPEF) OUT_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	    $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/views_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
 	done
 	$(LAYOUT_ENV) LAYOUT_CORNERS=typ IN_DB=$(CURDIR)/$(FINAL_DB) SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
 	  $(LAYOUT_RUN) flow/clock_report.tcl > $(HANDOFF_WORK)/clocks_typ.log 2>&1 || { tail -20 $(HANDOFF_WORK)/clocks_typ.log; exit 1; }
@@ -265,19 +271,52 @@ handoff: handoff_views $(HANDOFF_SEQ)
 	python3 scripts/collect_handoff.py --signoff $(SIGNOFF_RUN) --def $(FINAL_DEF) --gds $(FINAL_GDS) --spef $(HANDOFF_SPEF) \
 	  --out $(HANDOFF_DIR)
 
-# Timing of the hand-off as an integrator reads it, one mode and corner a session, against the sign-off run
+# Timing of the hand-off as an integrator reads it, one mode and corner a session, against the sign-off
+# run: the netlist with each corner's SDC, and the port arcs of the Liberty views against the netlist's
+# own port timing at the SDC's input slews and loads
 HANDOFF_TIMING_DIR := $(HANDOFF_WORK)/timing
+HANDOFF_PORT_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(foreach view,netlist liberty,$(mode):$(corner):$(view))))
+STA_RUN = sta -no_splash -exit
 
 check_handoff: handoff
 	@mkdir -p $(HANDOFF_TIMING_DIR)
-	rm -f $(HANDOFF_TIMING_DIR)/*.tsv
-	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
-	  echo "hand-off timing, $$mode at $$corner"; \
-	  FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) MODE=$$mode CORNER=$$corner OUT=$(CURDIR)/$(HANDOFF_TIMING_DIR)/$${mode}_$$corner.tsv \
-	    sta -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_TIMING_DIR)/$${mode}_$$corner.log 2>&1 \
-	    || { rm -f $(HANDOFF_TIMING_DIR)/$${mode}_$$corner.tsv; tail -20 $(HANDOFF_TIMING_DIR)/$${mode}_$$corner.log; exit 1; }; \
-	done; done
-	python3 scripts/compare_slack.py --signoff $(SIGNOFF_RUN) --timing $(HANDOFF_TIMING_DIR)
+	rm -f $(HANDOFF_TIMING_DIR)/*.tsv $(HANDOFF_TIMING_DIR)/*.slews $(HANDOFF_TIMING_DIR)/*.refs
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  name=$${mode}_$$corner; echo "hand-off timing, $$mode at $$corner"; \
+	  ( FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) NETLIST=$(CURDIR)/$(HANDOFF_DIR)/pmi_engine.v \
+	      SPEF=$(CURDIR)/$(HANDOFF_DIR)/pmi_engine_$$corner.spef MODE=$$mode CORNER=$$corner OUT=$(CURDIR)/$(HANDOFF_TIMING_DIR)/$$name.tsv \
+	      $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_TIMING_DIR)/$$name.log 2>&1 \
+	    || { rm -f $(HANDOFF_TIMING_DIR)/$$name.tsv; tail -20 $(HANDOFF_TIMING_DIR)/$$name.log; exit 1; } ) & \
+	done; done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	for run in $(HANDOFF_PORT_RUNS); do IFS=: read mode corner view <<< "$$run"; \
+	  name=ports_$${mode}_$${corner}_$$view; echo "hand-off port timing, $$mode at $$corner, $$view"; \
+	  ( FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) MODE=$$mode CORNER=$$corner VIEW=$$view \
+	      SLEWS=$(CURDIR)/$(HANDOFF_TIMING_DIR)/$${mode}_$$corner.slews OUT=$(CURDIR)/$(HANDOFF_TIMING_DIR)/$$name.tsv \
+	      $(STA_RUN) scripts/handoff_ports.tcl > $(HANDOFF_TIMING_DIR)/$$name.log 2>&1 \
+	    || { rm -f $(HANDOFF_TIMING_DIR)/$$name.tsv; tail -20 $(HANDOFF_TIMING_DIR)/$$name.log; exit 1; } ) & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	status=0; \
+	python3 scripts/compare_slack.py --signoff $(SIGNOFF_RUN) --report --timing $(HANDOFF_TIMING_DIR) \
+	  > $(HANDOFF_TIMING_DIR)/compare_slack.txt || status=1; cat $(HANDOFF_TIMING_DIR)/compare_slack.txt; \
+	python3 scripts/compare_ports.py --timing $(HANDOFF_TIMING_DIR) > $(HANDOFF_TIMING_DIR)/compare_ports.txt || status=1; \
+	  grep -E '^(worst|FAIL|PASS)' $(HANDOFF_TIMING_DIR)/compare_ports.txt; exit $$status
+
+# The hand-off SDC of one mode at one corner against the sign-off run in progress, on its netlist and
+# parasitics; the fault of a swapped reference register runs it
+HANDOFF_CHECK_MODE ?= func
+HANDOFF_CHECK_CORNER ?= slow
+.PHONY: check_handoff_sdc
+check_handoff_sdc:
+	@mkdir -p $(HANDOFF_TIMING_DIR)/one
+	rm -f $(HANDOFF_TIMING_DIR)/one/*.tsv
+	tag=$$(case $(HANDOFF_CHECK_CORNER) in slow) echo SS;; typ) echo TT;; fast) echo FF;; esac); \
+	FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) NETLIST=$(CURDIR)/$(SIGNOFF_RUN)/layout/final.v \
+	  SPEF=$(CURDIR)/$(SIGNOFF_RUN)/parasitics/$$tag.spef MODE=$(HANDOFF_CHECK_MODE) CORNER=$(HANDOFF_CHECK_CORNER) \
+	  OUT=$(CURDIR)/$(HANDOFF_TIMING_DIR)/one/$(HANDOFF_CHECK_MODE)_$(HANDOFF_CHECK_CORNER).tsv \
+	  $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_TIMING_DIR)/one/timing.log 2>&1 \
+	  || { tail -20 $(HANDOFF_TIMING_DIR)/one/timing.log; exit 1; }; \
+	python3 scripts/compare_slack.py --signoff $(SIGNOFF_RUN) --timing $(HANDOFF_TIMING_DIR)/one \
+	  --modes $(HANDOFF_CHECK_MODE) --corners $$tag
 
 # Picture of the routed design
 image_final: $(FINAL_DIR)/pmi_engine.png

@@ -4,7 +4,7 @@
 The LEF abstract and the north pin file must place every pin where flow/pins.tcl put it: the north
 edge in the order of flow/pins_north.txt, the west edge in the order of pins.tcl's groups. Each
 Liberty view must have every port of the netlist with its direction, and mark exactly the clock ports
-of the SDCs as clocks. Every failed item prints FAIL and the run exits with 1.
+of the SDCs as clocks. Every mode needs an SDC at each corner. Every failed item prints FAIL and the run exits with 1.
 """
 import argparse
 import os
@@ -150,7 +150,10 @@ def main():
     parser.add_argument("--views", type=pathlib.Path, default=pathlib.Path("views"))
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
     parser.add_argument("--flow", type=pathlib.Path, default=pathlib.Path("flow"))
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--libraries", nargs="+", default=["slow", "fast", "shift_slow", "shift_fast"],
+                        help="the Liberty views, as the part of the name after the top's")
+    parser.add_argument("--sdcs", nargs="+", default=[f"{mode}_{corner}" for mode in ("func", "shift")
+                                                      for corner in ("slow", "typ", "fast")])
     args = parser.parse_args()
 
     failures = []
@@ -166,8 +169,11 @@ def main():
         width, height, lef = lef_pins(args.views / f"{TOP}.lef")
         plan = pin_plan(args.flow, height)
         north_file = north_order(args.flow / "pins_north.txt")
-        clocks = sdc_clock_ports(sorted(args.views.glob(f"{TOP}_*.sdc")))
-        libraries = {corner: liberty_pins(args.views / f"{TOP}_{corner}.lib") for corner in args.corners}
+        sdcs = [args.views / f"{TOP}_{name}.sdc" for name in args.sdcs]
+        for path in sdcs:
+            read(path)
+        clocks = sdc_clock_ports(sdcs)
+        libraries = {name: liberty_pins(args.views / f"{TOP}_{name}.lib") for name in args.libraries}
         pin_lines = read(args.views / f"{TOP}_north_pins.txt").splitlines()
     except Unreadable as error:
         print(f"FAIL {error}")
@@ -241,7 +247,7 @@ def main():
             check(clock == (name in clocks), f"{corner} Liberty: {name} is {'' if clock else 'not '}marked as a clock")
 
     print(f"{'FAIL' if failures else 'PASS'} views in {args.views}: {len(ports)} ports, {len(lef_north)} north and "
-          f"{len(lef_west)} west pins, Liberty at {' and '.join(libraries)}, clocks {' '.join(sorted(clocks))}; "
+          f"{len(lef_west)} west pins, Liberty {' '.join(libraries)}, {len(sdcs)} SDCs, clocks {' '.join(sorted(clocks))}; "
           f"{len(failures)} failed")
     return 1 if failures else 0
 

@@ -20,10 +20,15 @@ def signoff_figures(run, mode, corner):
     if not path.is_file():
         raise Unreadable(f"{path} is missing")
     figures = {}
+    references = {}
     ended = False
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
-        if fields[0] == "worst":
+        if fields[0] == "reference":
+            if len(fields) != 4:
+                raise Unreadable(f"{path}:{number}: {line}")
+            references[fields[1]] = fields[2]
+        elif fields[0] == "worst":
             if len(fields) != 3 or fields[1] not in SIDES:
                 raise Unreadable(f"{path}:{number}: {line}")
             figures[(SIDES[fields[1]], "all")] = float(fields[2])
@@ -37,23 +42,27 @@ def signoff_figures(run, mode, corner):
             figures[key] = min(float(fields[4]), figures.get(key, math.inf))
         elif fields[0] == "end":
             ended = True
-    if not ended or not figures:
+    if not ended or not figures or not references:
         raise Unreadable(f"{path} stops short")
-    return figures
+    return figures, references
 
 
 def handoff_figures(path):
     if not path.is_file():
         raise Unreadable(f"{path} is missing")
     figures = {}
+    references = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
-        if len(fields) != 3 or fields[0] not in SIDES.values():
+        if len(fields) == 3 and fields[0] == "reference":
+            references[fields[1]] = fields[2]
+        elif len(fields) == 3 and fields[0] in SIDES.values():
+            figures[(fields[0], fields[1])] = float(fields[2])
+        else:
             raise Unreadable(f"{path}:{number}: {line}")
-        figures[(fields[0], fields[1])] = float(fields[2])
-    if not figures:
-        raise Unreadable(f"{path} is empty")
-    return figures
+    if not figures or not references:
+        raise Unreadable(f"{path} has no slack or no reference register")
+    return figures, references
 
 
 def main():
@@ -61,24 +70,30 @@ def main():
     parser.add_argument("--signoff", type=pathlib.Path, required=True, help="the sign-off run's folder")
     parser.add_argument("--timing", type=pathlib.Path, required=True, help="folder of the hand-off's MODE_CORNER.tsv")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
+    parser.add_argument("--report", action="store_true",
+                        help="also compare the worst slacks of the finished run's report.json")
     parser.add_argument("--limit-ps", type=float, default=1.0)
     args = parser.parse_args()
 
-    try:
-        report = json.loads((args.signoff / "report.json").read_text())
-        report_figures = report["figures"]
-    except (OSError, ValueError, KeyError) as error:
-        print(f"FAIL cannot read the sign-off report: {error}")
-        return 1
+    report_figures = {}
+    if args.report:
+        try:
+            report = json.loads((args.signoff / "report.json").read_text())
+            report_figures = report["figures"]
+        except (OSError, ValueError, KeyError) as error:
+            print(f"FAIL cannot read the sign-off report: {error}")
+            return 1
 
     failures = 0
     print(f"{'mode':6} {'corner':6} {'check':8} {'kind':22} {'sign-off ps':>12} {'hand-off ps':>12} {'gap ps':>8}")
     for mode in args.modes:
-        for corner, name in CORNERS.items():
+        for corner in args.corners:
+            name = CORNERS[corner]
             try:
-                signoff = signoff_figures(args.signoff, mode, corner)
-                handoff = handoff_figures(args.timing / f"{mode}_{name}.tsv")
-                for side in SIDES.values():
+                signoff, signoff_references = signoff_figures(args.signoff, mode, corner)
+                handoff, handoff_references = handoff_figures(args.timing / f"{mode}_{name}.tsv")
+                for side in SIDES.values() if args.report else ():
                     figure = f"{side}_slack_{mode}_{corner}_ns"
                     if figure not in report_figures:
                         raise Unreadable(f"report.json has no {figure}")
@@ -88,6 +103,13 @@ def main():
                 print(f"FAIL {mode} {corner}: {error}")
                 failures += 1
                 continue
+            for clock in sorted(set(signoff_references) | set(handoff_references)):
+                ours = handoff_references.get(clock)
+                theirs = signoff_references.get(clock)
+                same = ours == theirs
+                failures += not same
+                print(f"{mode:6} {corner:6} reference of {clock}: sign-off {theirs}, hand-off {ours}"
+                      + ("" if same else "  FAIL"))
             for key in sorted(set(signoff) | set(handoff)):
                 side, kind = key
                 ours = handoff.get(key)

@@ -1,5 +1,6 @@
 # Timing of the hand-off at one corner in one mode, as an integrator reads it: sta -exit scripts/handoff_timing.tcl,
-# with FLOW_DIR, HANDOFF_DIR, CORNER (slow, typ or fast), MODE and OUT set. OUT gets the worst slack of each kind in ns.
+# with FLOW_DIR, HANDOFF_DIR, NETLIST, SPEF, CORNER (slow, typ or fast), MODE and OUT set. OUT gets the worst slack
+# of each kind in ns and the budgets' reference registers, and OUT's .slews file the input ports' slews in ps.
 source $::env(FLOW_DIR)/settings.tcl
 source [file dirname [info script]]/handoff_libs.tcl
 set handoff $::env(HANDOFF_DIR)
@@ -25,10 +26,11 @@ foreach lib [handoff_libraries $tag $handoff/lib] {
 }
 
 # Netlist, parasitics and constraints
-read_checked read_verilog $handoff/pmi_engine.v
+read_checked read_verilog $::env(NETLIST)
 read_checked link_design pmi_engine
-read_checked read_spef $handoff/pmi_engine_$corner.spef
-read_checked read_sdc $handoff/pmi_engine_$mode.sdc
+read_checked read_spef $::env(SPEF)
+set sdc $handoff/pmi_engine_${mode}_$corner.sdc
+read_checked read_sdc $sdc
 report_parasitic_annotation
 
 # Analysis as sign-off makes it
@@ -51,6 +53,29 @@ foreach {side label} {max setup min hold} {
     puts $out [format "%s\t%s\t%.6f" $label $kind [expr {[dict get $worst $kind] * 1e9}]]
   }
 }
+
+# Budget references
+set sdc_file [open $sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set references 0
+foreach {line variable pin} [regexp -all -inline -line {^set\s+(\w+_reference)\s+\[get_pins\s+\{([^\}]+)\}\]$} $sdc_text] {
+  set clocks [lsort -unique [lmap {use clock} [regexp -all -inline "\\-clock\\s+(\\w+)\\s+-reference_pin\\s+\\\$$variable\\M" $sdc_text] { set clock }]]
+  if {[llength $clocks] != 1} { error "$sdc: \$$variable serves the clocks '$clocks', not one" }
+  puts $out [format "reference\t%s\t%s" $clocks $pin]
+  incr references
+}
+if {!$references} { error "$sdc names no reference register" }
 close $out
+
+# Input slews that the SDC's drivers give
+set slews [open [file rootname $::env(OUT)].slews w]
+foreach port [get_ports *] {
+  if {[get_property $port direction] ne "input"} continue
+  puts $slews [join [list [get_full_name $port] {*}[lmap property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    format %.4f [get_property $port $property]
+  }]] "\t"]
+}
+close $slews
 report_checks -path_delay max -format full_clock_expanded -digits 4
 report_checks -path_delay min -format full_clock_expanded -digits 4

@@ -107,12 +107,36 @@ committed = "views/pmi_engine_fast.lib"
 built = "build/handoff/pmi_engine_fast.lib"
 
 [[rebuilt]]
-committed = "views/pmi_engine_func.sdc"
-built = "build/handoff/pmi_engine_func.sdc"
+committed = "views/pmi_engine_shift_slow.lib"
+built = "build/handoff/pmi_engine_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/pmi_engine_shift.sdc"
-built = "build/handoff/pmi_engine_shift.sdc"
+committed = "views/pmi_engine_shift_fast.lib"
+built = "build/handoff/pmi_engine_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/pmi_engine_func_slow.sdc"
+built = "build/handoff/pmi_engine_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_func_typ.sdc"
+built = "build/handoff/pmi_engine_func_typ.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_func_fast.sdc"
+built = "build/handoff/pmi_engine_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift_slow.sdc"
+built = "build/handoff/pmi_engine_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift_typ.sdc"
+built = "build/handoff/pmi_engine_shift_typ.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift_fast.sdc"
+built = "build/handoff/pmi_engine_shift_fast.sdc"
 
 [[rebuilt]]
 committed = "views/pmi_engine_north_pins.txt"
@@ -148,3 +172,13 @@ name = "egress_lost_reset"
 patch = "tests/faults/egress_lost_reset.patch"
 command = "make xcheck"
 says = "m_axis_tvalid is x"
+
+[[fault]]
+name = "swapped_reference"
+build = "python3 tests/faults/swap_reference.py build/handoff/pmi_engine_func_slow.sdc build/handoff/pmi_engine_func_fast.sdc"
+command = "make check_handoff_sdc HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=slow"
+says = "FAIL hand-off timing against sign-off"
+needs = ["build/handoff/pmi_engine_func_slow.sdc", "build/handoff/pmi_engine_func_fast.sdc",
+         "build/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
+         "build/signoff/pmi_engine/layout/final.v", "build/signoff/pmi_engine/parasitics/SS.spef",
+         "build/signoff/pmi_engine/timing/func/SS/sta.tsv"]

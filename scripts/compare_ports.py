@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Compare the port timing of the Liberty views with the routed netlist's own, mode by mode and corner by corner.
+
+Each figure is the worst slack of one port, edge and clock, setup or hold, from scripts/handoff_ports.tcl.
+"""
+import argparse
+import collections
+import pathlib
+import sys
+
+
+class Unreadable(Exception):
+    pass
+
+
+def figures(path):
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    found = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if len(fields) != 6 or fields[0] not in ("setup", "hold") or fields[1] not in ("input", "output") \
+                or fields[3] not in ("rise", "fall"):
+            raise Unreadable(f"{path}:{number}: {line}")
+        try:
+            found[tuple(fields[:5])] = float(fields[5])
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: {line}")
+    if not found:
+        raise Unreadable(f"{path} is empty")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--timing", type=pathlib.Path, required=True, help="folder of ports_MODE_CORNER_VIEW.tsv")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--limit-ps", type=float, default=1.0)
+    args = parser.parse_args()
+
+    failures = 0
+    compared = 0
+    for mode in args.modes:
+        for corner in args.corners:
+            try:
+                netlist = figures(args.timing / f"ports_{mode}_{corner}_netlist.tsv")
+                liberty = figures(args.timing / f"ports_{mode}_{corner}_liberty.tsv")
+            except Unreadable as error:
+                print(f"FAIL {mode} {corner}: {error}")
+                failures += 1
+                continue
+            worst = collections.defaultdict(lambda: (0.0, None))
+            over = collections.Counter()
+            for key in sorted(set(netlist) | set(liberty)):
+                check, direction, port, edge, clock = key
+                if key not in netlist or key not in liberty:
+                    where = "Liberty view" if key not in liberty else "netlist"
+                    print(f"FAIL {mode} {corner} {check} {port} {edge} against {clock}: no figure from the {where}")
+                    failures += 1
+                    continue
+                compared += 1
+                gap = (liberty[key] - netlist[key]) * 1000
+                group = (check, direction)
+                if abs(gap) > abs(worst[group][0]):
+                    worst[group] = (gap, key)
+                if abs(gap) > args.limit_ps:
+                    over[group] += 1
+                    failures += 1
+                    print(f"FAIL {mode} {corner} {check} {port} {edge} against {clock}: netlist "
+                          f"{netlist[key] * 1000:.2f} ps, Liberty {liberty[key] * 1000:.2f} ps, gap {gap:+.2f} ps")
+            for group in sorted(worst):
+                gap, key = worst[group]
+                where = f"{key[2]} {key[3]} against {key[4]}" if key else "none"
+                total = sum(1 for entry in netlist if entry[:2] == group)
+                print(f"worst {mode:5} {corner:4} {group[0]:5} {group[1]:6} gap {gap:+7.2f} ps ({where}), "
+                      f"{over[group]} of {total} over {args.limit_ps} ps")
+    print(f"{'FAIL' if failures else 'PASS'} Liberty port arcs against the netlist: {compared} figures compared, "
+          f"{failures} over {args.limit_ps} ps or unread")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

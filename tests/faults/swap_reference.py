@@ -1,0 +1,28 @@
+#!/usr/bin/env python3
+"""Hand-off SDC of one mode and corner given another corner's budget reference registers."""
+import os
+import re
+import sys
+from pathlib import Path
+
+REFERENCE = re.compile(r"^set\s+(\w+_reference)\s+\[get_pins\s+\{[^}]+\}\]$", re.M)
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: swap_reference.py TARGET.sdc DONOR.sdc")
+    target, donor = Path(sys.argv[1]), Path(sys.argv[2])
+    donated = {match.group(1): match.group(0) for match in REFERENCE.finditer(donor.read_text())}
+    text = target.read_text()
+    swapped = REFERENCE.sub(lambda match: donated.get(match.group(1), match.group(0)), text)
+    if swapped == text:
+        sys.exit(f"swap_reference.py: {donor} names the same reference registers as {target}")
+    # A new file, so that a copy sharing its data with the build leaves the build alone
+    fresh = target.with_name(target.name + ".new")
+    fresh.write_text(swapped)
+    os.replace(fresh, target)
+    print(f"swap_reference.py: {target} now refers to the registers of {donor}")
+
+
+if __name__ == "__main__":
+    main()
