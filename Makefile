@@ -32,6 +32,8 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff:
+	$(MAKE) $(FINAL_GDS)
+	$(MAKE) -j6 handoff_sdcs
 	$(MAKE) signoff_layout
 	status=0; \
 	signoff run signoff/pmi_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmi_engine || status=1; \

@@ -204,6 +204,10 @@ VIEW_FILES := pmi_engine.lef pmi_engine_slow.lib pmi_engine_fast.lib pmi_engine_
 
 handoff_views: $(HANDOFF_DIR)/pmi_engine.lef $(HANDOFF_SDCS)
 
+# The six SDC sessions are independent; make signoff runs them side by side
+.PHONY: handoff_sdcs
+handoff_sdcs: $(HANDOFF_SDCS)
+
 # Sequential views whose clock gates pass a held-open clock
 $(HANDOFF_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 	@mkdir -p $(@D)
