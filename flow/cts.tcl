@@ -28,7 +28,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 proc is_register {inst} { regexp {^(SDFH|DFF)} [[$inst getMaster] getName] }
 
 # SRAM clock pins on the register tree
-# Each macro gets a buffer of its own beside its clock pins, fed from the nearest net one level below
+# Each macro gets a buffer of its own beside its clock pins, fed beside the nearest net one level below
 # the root buffer, where the clock gates hang. The macros then take their clock 20 to 45 ps (SS) before
 # the registers that write them, which covers most of their 50 ps of input hold without hold buffers;
 # fed beside the register leaves, five of them came up to 45 ps late and took about 1,000.
@@ -47,11 +47,12 @@ proc tree_level {net depth} {
 
 set macro_pins {}
 foreach {name pin_name root} $macro_clocks { dict lappend macro_pins $name $pin_name }
+set dbu [$block getDbUnitsPerMicron]
+set feeds {}
 dict for {name pin_names} $macro_pins {
   set inst [$block findInst $name]
   set root [lindex $macro_clocks [expr {[lsearch -exact $macro_clocks $name] + 2}]]
-  set pins [lmap pin_name $pin_names { $inst findITerm $pin_name }]
-  lassign [[lindex $pins 0] getAvgXY] found x y
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
   set feed ""
   set best_distance 1e30
   foreach net [tree_level [$block findNet $root] $macro_clock_depth] {
@@ -64,14 +65,38 @@ dict for {name pin_names} $macro_pins {
     }
   }
   if {$feed eq ""} { error "no net of $root at depth $macro_clock_depth for $name" }
-  foreach pin $pins { $pin connect $feed }
+  dict lappend feeds [$feed getName] $name
+  puts [format "macro clock %s fed beside %s, driver %.1f um away" $name [$feed getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# SRAM feed buffers
+# The macro wires are kept off the feed nets, which the tree balanced without them. Hung on the net
+# above the stream registers' clock gate, three macro buffers and 200 um of wire clocked those registers
+# 6 ps (FF) to 12 ps (SS) late and cost about 90 hold buffers at the input ports (run 017). Each feed
+# net's driver gets a twin on the same input net and at the same place, which drives the macros alone.
+dict for {feed_name names} $feeds {
+  set driver [[[$block findNet $feed_name] getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  set loads {}
+  foreach name $names {
+    foreach pin_name [dict get $macro_pins $name] {
+      [[$block findInst $name] findITerm $pin_name] connect $input
+      lappend loads [get_pins $name/$pin_name]
+    }
+  }
+  lassign [$driver getLocation] dx dy
+  insert_buffer -buffer_cell $macro_clock_buffer -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+    -load_pins $loads -buffer_name [$driver getName]_sram -net_name ${feed_name}_sram
+}
+
+dict for {name pin_names} $macro_pins {
+  set inst [$block findInst $name]
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
   set side [expr {[$inst getOrient] eq "R0" ? -1 : 1}]
-  set dbu [$block getDbUnitsPerMicron]
   set location [list [expr {$x / double($dbu) + $side * ($macro_halo + 1.0)}] [expr {$y / double($dbu)}]]
   insert_buffer -buffer_cell $macro_clock_buffer -location $location \
     -load_pins [lmap pin_name $pin_names { get_pins $name/$pin_name }] \
     -buffer_name [string map {. _} $name]_clk -net_name [string map {. _} $name]_clk
-  puts [format "macro clock %s fed from %s, driver %.1f um away" $name [$feed getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Short gated clocks

@@ -29,7 +29,7 @@ ADDED_BY_NAME = [
     ("scan enable tree", r"^scan_en_tree_"),
     ("scan out buffers", r"^scan_out_buffer_"),
     ("clock tree buffers", r"^clkbuf_"),
-    ("macro clock buffers", r"_u_macro_clk\d*$"),
+    ("macro clock buffers", r"(_u_macro_clk|_core_clk_sram)\d*$"),
     ("gated clock leaf buffers", r"_icg_leaf\d*$"),
     ("hold buffers", r"^hold\d+$"),
     ("rebuffering, added", r"^rebuffer\d+$"),
