@@ -10,8 +10,9 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 EQCHECK_WALL_S ?= 3600
 
-# Layout scripts run in laypnr, which takes OpenROAD's Tcl
-LAYOUT_RUN = $(LAYPNR) -exit
+# Layout scripts run in laypnr, which takes OpenROAD's Tcl; its own options come from LAYOUT_OPTIONS
+LAYOUT_OPTIONS := tools/layout_options.tcl
+LAYOUT_RUN = LAYOUT_OPTIONS=$(CURDIR)/$(LAYOUT_OPTIONS) $(LAYPNR) -exit
 
 # RTL from design.json, unless given on make's command line
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
