@@ -133,7 +133,7 @@ report_worst_slack -min
 # Repair: setup at the slow corner, hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 

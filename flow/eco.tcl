@@ -43,7 +43,7 @@ if {[worst_slack -max] < 0} {
 }
 set margin [dict get $eco_hold_margin $mode]
 if {[worst_slack -min] < $margin} {
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$hold_repair_options
 }
 
 # Legalize only the new and resized cells

@@ -14,7 +14,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # flow times every register behind a gate in scan shift, as sign-off and the hand-off do
 SEQ_LIB_DIR := $(BUILD)/libs
 FLOW_SEQ := $(foreach tag,SS TT FF,$(foreach vt,LVT SLVT,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(FLOW_SEQ)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl $(LAYOUT_OPTIONS) $(FLOW_SEQ)
 
 $(SEQ_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 	@mkdir -p $(@D)

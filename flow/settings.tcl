@@ -105,6 +105,9 @@ set hold_margin 10
 # but a repair pass takes one margin, and the SI pins took only 67 of the ECO's buffers at 7 ps, so
 # both modes use 8.
 set eco_hold_margin {shift 8 func 8}
+# Options of the layout tool's own that every hold repair takes, set from tools/ through LAYOUT_OPTIONS.
+# There they confine each repair to the ends under its margin (run 017).
+set hold_repair_options {}
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,5 +1,6 @@
 # Libraries, corners and wire values shared by every stage
 source $::env(FLOW_DIR)/settings.tcl
+if {[info exists ::env(LAYOUT_OPTIONS)]} { source $::env(LAYOUT_OPTIONS) }
 set_thread_count $::env(NUM_THREADS)
 
 # Technology and cells
