@@ -133,7 +133,14 @@ report_worst_slack -min
 # Repair: setup at the slow corner, hold at the fast one
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+# Stream inputs left to the ECO
+# Their nets are held through this hold repair, so that the ECO pads the beat registers' inputs once, on
+# extracted wires and at its own margin. Padded here to 10 ps and up to a buffer's step beyond, they kept
+# 17 ps at the median at sign-off, where 8 would do (run 017).
+set stream_nets [stream_input_nets]
+foreach net $stream_nets { $net setDoNotTouch 1 }
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+foreach net $stream_nets { $net setDoNotTouch 0 }
 detailed_placement
 check_placement
 

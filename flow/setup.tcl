@@ -44,3 +44,17 @@ set_wire_rc -clock -layer M5
 
 # Cells that layout must not add
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG* DHL* DLL*}
+
+# Nets of the stream inputs, from each port to its input buffer and on to its loads
+proc stream_input_nets {} {
+  set nets {}
+  foreach port [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}] {
+    set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set out [[$iterm getInst] findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+    }
+  }
+  return $nets
+}
