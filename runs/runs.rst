@@ -179,3 +179,21 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 17,947 (55.7%)
+   * - 017_input_port_hold, feed twins and hold repair at the margin (ports_2)
+     - 9bb6ef2
+     - sign-off timing, clocks and electrical (all passed)
+     - +36.2
+     - 0
+     - +8.5
+     - 0
+     - 0 router markers
+     - 55.6% (cell count)
+   * - 017_input_port_hold, stream inputs padded in the ECO (ports_3)
+     - 61af523
+     - sign-off timing, clocks and electrical (all passed)
+     - +32.1
+     - 0
+     - +7.4
+     - 0
+     - 0 router markers
+     - 55.5% (cell count)
