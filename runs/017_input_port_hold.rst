@@ -55,28 +55,28 @@ and added 65 buffers on those pins.
 Changes
 -------
 
-1. The SRAM feed buffers (65afbca). Each feed net's driver gets a twin on
+1. The SRAM feed buffers (ce15a4f). Each feed net's driver gets a twin on
    the same input net and at the same place, and the twin drives the macro
    buffers alone. The beat registers move from +11.3 to +5.4 ps of the mean
    at FF (+20.1 to +8.3 at SS), and the macros come 2 to 8 ps earlier.
-2. Hold repair only where the margin is missed (b5d85b6, 9bb6ef2).
+2. Hold repair only where the margin is missed (6642a41, 1707254).
    ``tools/layout_options.tcl`` gives the three hold repairs
    ``-hold_missed_only`` through ``hold_repair_options`` in
    ``flow/settings.tcl``. The ECO's shift pass then adds 7 hold buffers
    instead of 260, and the global route pass 30 instead of 205.
-3. The stream inputs padded in the ECO alone (61af523).
+3. The stream inputs padded in the ECO alone (506ef07).
    The clock tree and global route passes hold the stream input nets
    (odb's ``setDoNotTouch``) through their hold repair, so the ECO
    pads those pins once on its extraction at 8 ps.
 
-The hold margins, the budgets and the SDC are unchanged. Commit 9bb6ef2
+The hold margins, the budgets and the SDC are unchanged. Commit 1707254
 gives the final DEF of ``ports_2`` byte for byte in a second build.
 
 Results
 -------
 
-``ports_0`` is release 1.1 (commit 349778f), ``ports_2`` has changes 1 and 2 (9bb6ef2),
-and ``ports_3`` has all three (61af523). Stage medians are each stage's own estimate
+``ports_0`` is release 1.1 (commit 349778f), ``ports_2`` has changes 1 and 2 (1707254),
+and ``ports_3`` has all three (506ef07). Stage medians are each stage's own estimate
 with the reference picked on it, over the 192 beat register pins.
 
 =================================================  =============  =============  =============

@@ -180,7 +180,7 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 17,947 (55.7%)
    * - 017_input_port_hold, feed twins and hold repair at the margin (ports_2)
-     - 9bb6ef2
+     - 1707254
      - sign-off timing, clocks and electrical (all passed)
      - +36.2
      - 0
@@ -189,7 +189,7 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0 router markers
      - 55.6% (cell count)
    * - 017_input_port_hold, stream inputs padded in the ECO (ports_3)
-     - 61af523
+     - 506ef07
      - sign-off timing, clocks and electrical (all passed)
      - +32.1
      - 0
