@@ -60,9 +60,10 @@ Changes
    buffers alone. The beat registers move from +11.3 to +5.4 ps of the mean
    at FF (+20.1 to +8.3 at SS), and the macros come 2 to 8 ps earlier.
 2. Hold repair only where the margin is missed (6642a41, 1707254).
-   ``tools/layout_options.tcl`` gives the three hold repairs
-   ``-hold_missed_only`` through ``hold_repair_options`` in
-   ``flow/settings.tcl``. The ECO's shift pass then adds 7 hold buffers
+   An option of the layout tool's own, kept in ``tools/`` and passed to the
+   three hold repairs through ``hold_repair_options`` in
+   ``flow/settings.tcl``, confines each repair to the ends under its margin
+   (``tools/README.rst``). The ECO's shift pass then adds 7 hold buffers
    instead of 260, and the global route pass 30 instead of 205.
 3. The stream inputs padded in the ECO alone (506ef07).
    The clock tree and global route passes hold the stream input nets
