@@ -190,3 +190,16 @@ that shows it.
        reference register is picked when the SDC is read, which must see the
        wires, as sign-off's does.
      - runs 012 and 014
+   * - The macro clock buffers hang on a twin of each level-two net's driver,
+       and the stream inputs are padded for hold in the ECO alone, with every
+       hold repair confined to the ends under its margin.
+     - On the shared net the macro load clocked the ingress beat registers
+       6 to 12 ps late, and the two earlier passes padded the stream inputs
+       on estimates to 17 ps of median slack at sign-off, where 8 ps would do.
+     - run 017 (801 to 541 stream input buffers, median 29.3 to 14.5 ps) and
+       the release 1.2 run
+   * - The hand-off carries an SDC for each mode at SS, TT and FF.
+     - Sign-off picks the budgets' reference register in each corner's
+       session, and no one register lies within 1 ps of the mean at all
+       three corners.
+     - run 018 (``make check_handoff``) and the ``swapped_reference`` fault

@@ -488,13 +488,20 @@ Clock tree and hold
 
 Each clock gets one tree from the tree builder, with the SRAM clock pins
 taken off. Each macro then gets a buffer of its own beside its clock pins, fed
-from the nearest net one level below the root buffer, where the clock gates
-hang. The macros so take their clock 20 to 45 ps (SS) ahead of the registers
-that write them. That covers most of their 50 ps of input hold, which a
-register's clock-to-output alone misses by about 16 ps, and it gives the bank
-reads setup slack that the write side can spare (run 011). Fed beside the
-register leaves as in release 1.0, five macros came up to 28 ps late at FF,
-and their inputs took about 1,000 hold buffers.
+from a net one level below the root buffer, where the clock gates hang. The
+macros so take their clock 20 to 45 ps (SS) ahead of the registers that write
+them. That covers most of their 50 ps of input hold, which a register's
+clock-to-output alone misses by about 16 ps, and it gives the bank reads setup
+slack that the write side can spare (run 011). Fed beside the register leaves
+as in release 1.0, five macros came up to 28 ps late at FF, and their inputs
+took about 1,000 hold buffers.
+
+The macro buffers do not hang on that level-two net itself. Its driver gets a
+twin at the same place and on the same input, and the twin drives the macro
+buffers alone, so the net keeps the load that the tree balanced it for. Hung
+on the net above the ingress beat registers' clock gate, three macro buffers
+and about 200 um of wire clocked those 192 registers 6 ps (FF) to 12 ps (SS)
+late, and their stream inputs took about 90 more hold buffers (run 017).
 
 Hold is repaired three times, each time to a margin over the flow's own
 estimate, which was measured against sign-off at every FF endpoint (runs 012
@@ -512,12 +519,20 @@ The ranges span the layouts of release 1.0 and of the gate-wise chains. Only
 the ECO's margin covers the worst case. The earlier passes would need 37 to
 69 ps for that, which would pad nearly every endpoint, and each is followed by
 a pass on better parasitics, so their 10 ps leaves a few hundred endpoints to
-the ECO. The scan links alone would need 4 ps in the
-ECO, but a repair pass takes one margin. The stream inputs keep their hold
-buffers, since their budget of ``-min 0`` against the mean arrival leaves
-about 20 ps between the reference register's early arrival and the capturing
-register's late one at FF, and an input needs about 35 ps of path against the
-10 to 15 ps of its port buffer and wire (run 011).
+the ECO. The scan links alone would need 4 ps in the ECO, but a repair pass
+takes one margin. Each pass buffers only the ends under its margin, since the
+layout tool otherwise also pads ends that meet it whenever another end misses
+(``tools/README.rst``).
+
+The stream inputs need hold buffers, since their budget of ``-min 0`` against
+the mean arrival leaves about 20 ps between the reference register's early
+arrival and the capturing register's late one at FF, and an input needs about
+35 ps of path against the 10 to 15 ps of its port buffer and wire (run 011).
+They are padded in the ECO alone. The clock tree and global route passes hold
+the stream input nets untouched, because padded there to 10 ps on an estimate
+and then up to a buffer's step beyond, they kept 17 ps at the median at
+sign-off where 8 ps would do. The beat registers still take their clock about
+5 ps (FF) after the mean, which the tree builder does not remove (run 017).
 
 RTL freeze
 ----------

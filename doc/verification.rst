@@ -533,13 +533,15 @@ Not checked
 Faults in the own checks
 ------------------------
 
-The four checks that sign-off does not make (``make own_checks``) are each
-shown to fail on a bad input inside sign-off's ``faults`` check. The faults
+The checks that sign-off does not make (``make own_checks``) are shown to
+fail on a bad input inside sign-off's ``faults`` check. The faults
 are the ``[[fault]]`` entries at the end of ``signoff/pmi_engine.toml``, with
 their scripts and patch in ``tests/faults/``. Sign-off runs the check on a
 clean copy of the project and its build, where it must pass, then plants the
 fault in another copy and runs it again, where it must fail and print the
-given text. The three that need a layout are planted only in a release run.
+given text. Three that need a layout are planted only in a release run. The
+swapped reference runs in every whole run, since it needs only the hand-off
+SDCs and the netlist, parasitics and timing of the sign-off run in progress.
 
 .. list-table::
    :header-rows: 1
@@ -572,10 +574,19 @@ given text. The three that need a layout are planted only in a release run.
      - The reset of ``out_valid`` in ``pmi_egress`` dropped, the bad input of
        the four-state reset check above
      - ``ERROR 11.112 ns cycle 12: m_axis_tvalid is x``
+   * - ``swapped_reference``
+     - ``make check_handoff_sdc`` (the SDC part of ``make check_handoff``,
+       functional mode at SS)
+     - The SS SDC of the functional mode given the FF SDC's reference
+       registers, the case of one reference for every corner
+     - ``reference of core_clk: sign-off u_solver.g_pair[10].stored_y_im[1][17]$_DFF_P_/CLK,
+       hand-off u_solver.b_re[1][7]$_DFF_P_/CLK  FAIL``, a 2.3 ps gap on the
+       output setup, and ``FAIL hand-off timing against sign-off: 3 gaps``
+       (by hand on the release 1.1 layout)
 
-The release runs of 1.0 and 1.1 (runs 010 and 016) planted all four and
-caught each one (``faults``, 4 of 4 items in 35 s). A whole run without ``--release`` plants only the lost
-reset.
+The release runs of 1.0 and 1.1 (runs 010 and 016) planted the first four
+and caught each one (``faults``, 4 of 4 items in 35 s). A whole run without
+``--release`` plants only the lost reset and the swapped reference.
 
 The project's other scripts that pass or fail were each seen to fail once on
 a bad input, outside sign-off: the path report on constraints with a
@@ -584,4 +595,8 @@ comparison on a hand-off SDC with one budget changed, and the view check on
 views with two pins swapped, a clock flag removed and a pin moved (run 009).
 The hold comparison failed on a missing SPEF, an unparsed slack and a cut
 table (run 012), and the scan reorder after the clock tree stopped on a chain
-cut at its first and at its second flop (run 013).
+cut at its first and at its second flop (run 013). The view check failed on
+views without one of the six SDCs and with a shift-mode Liberty pin renamed,
+the Liberty port-arc comparison fails on the release layout itself and passed
+on a netlist figure set compared with itself, and the DRC window count failed
+on two cuts of one window (run 018).
