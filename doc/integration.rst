@@ -173,10 +173,18 @@ against the pin plan and the netlist.
      - Liberty timing view
      - func
      - TT, 0.70 V, 25 C
-   * - ``pmi_engine_func.sdc``, ``pmi_engine_shift.sdc`` (committed)
+   * - ``pmi_engine_shift_slow.lib``, ``pmi_engine_shift_fast.lib`` (committed)
+     - Liberty timing views
+     - shift
+     - SS, FF
+   * - ``pmi_engine_func_slow.sdc``, ``_typ``, ``_fast`` (committed)
      - constraints
-     - func, shift
-     - every corner
+     - func
+     - SS, TT, FF, one file each
+   * - ``pmi_engine_shift_slow.sdc``, ``_typ``, ``_fast`` (committed)
+     - constraints
+     - shift
+     - SS, TT, FF, one file each
    * - ``pmi_engine_north_pins.txt`` (committed)
      - north pins with layer and centre
      - all

@@ -2,8 +2,9 @@
 """Windows of the die that sign-off's DRC runs checked, with each run's judged violations.
 
 Run with $PYTHON_EXE (it needs the klayout module): drc_windows.py RUN_FOLDER... where each folder is
-a sign-off run's output with report.json and a drc/ folder. A window's cut keeps every shape that reaches into it, so
-its place is the median centre of the layers that lie within about one window, on the 10 um grid.
+a sign-off run's output with report.json and a drc/ folder. The die is cut into a grid of windows of about 10 um
+(20 by 17 here, 340 in all). A window's cut keeps every shape that reaches into it, so its place is the
+median centre of the layers that lie within about one window.
 """
 import argparse
 import json
@@ -20,18 +21,23 @@ def window_of(path):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
+    die = top.dbbox()
+    columns = max(1, round(die.width() / WINDOW_UM))
+    rows = max(1, round(die.height() / WINDOW_UM))
+    pitch = (die.width() / columns, die.height() / rows)
     centres = ([], [])
     for index in layout.layer_indexes():
         extent = top.dbbox_per_layer(index)
         if extent.empty():
             continue
         for axis, (low, high) in enumerate(((extent.left, extent.right), (extent.bottom, extent.top))):
-            if high - low < 1.5 * WINDOW_UM:
+            if high - low < 1.5 * pitch[axis]:
                 centres[axis].append((low + high) / 2)
     if not centres[0] or not centres[1]:
         raise ValueError(f"{path}: no layer lies within one window")
     middle = [sorted(values)[len(values) // 2] for values in centres]
-    return int(middle[0] // WINDOW_UM), int(middle[1] // WINDOW_UM)
+    return (min(columns - 1, int((middle[0] - die.left) // pitch[0])),
+            min(rows - 1, int((middle[1] - die.bottom) // pitch[1])))
 
 
 def figures(run):
