@@ -305,21 +305,28 @@ check_handoff: handoff
 	python3 scripts/compare_ports.py --timing $(HANDOFF_TIMING_DIR) > $(HANDOFF_TIMING_DIR)/compare_ports.txt || status=1; \
 	  grep -E '^(worst|FAIL|PASS)' $(HANDOFF_TIMING_DIR)/compare_ports.txt; exit $$status
 
-# The hand-off SDC of one mode at one corner against the sign-off run in progress, on its netlist and
-# parasitics; the fault of a swapped reference register runs it
+# The hand-off SDC of one mode at one corner against the mode's own constraints, both timed on the final
+# netlist (without its tap cells, which have no timing view) and the hand-off parasitics in one-corner sessions, with no sign-off run needed; the fault of a
+# swapped reference register runs it
 HANDOFF_CHECK_MODE ?= func
 HANDOFF_CHECK_CORNER ?= slow
+HANDOFF_ONE_DIR := $(HANDOFF_TIMING_DIR)/one
 .PHONY: check_handoff_sdc
 check_handoff_sdc:
-	@mkdir -p $(HANDOFF_TIMING_DIR)/one
-	rm -f $(HANDOFF_TIMING_DIR)/one/*.tsv
+	@mkdir -p $(HANDOFF_ONE_DIR)/handoff $(HANDOFF_ONE_DIR)/constraints
+	rm -f $(HANDOFF_ONE_DIR)/*/*.tsv
+	grep -v '^ *TAPCELL_ASAP7_75t_L [A-Za-z0-9_]* ();$$' $(FINAL_DIR)/pmi_engine.v > $(HANDOFF_ONE_DIR)/pmi_engine.v
+	name=$(HANDOFF_CHECK_MODE)_$(HANDOFF_CHECK_CORNER); \
+	for side in handoff constraints; do \
+	  ( if [ $$side = constraints ]; then export CONSTRAINTS=$(CURDIR)/constraints/pmi_engine_$(HANDOFF_CHECK_MODE).sdc; fi; \
+	    FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) NETLIST=$(CURDIR)/$(HANDOFF_ONE_DIR)/pmi_engine.v \
+	      SPEF=$(CURDIR)/$(HANDOFF_SPEF) MODE=$(HANDOFF_CHECK_MODE) CORNER=$(HANDOFF_CHECK_CORNER) \
+	      OUT=$(CURDIR)/$(HANDOFF_ONE_DIR)/$$side/$$name.tsv \
+	      $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_ONE_DIR)/$$side/$$name.log 2>&1 \
+	    || { rm -f $(HANDOFF_ONE_DIR)/$$side/$$name.tsv; tail -20 $(HANDOFF_ONE_DIR)/$$side/$$name.log; exit 1; } ) & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 	tag=$$(case $(HANDOFF_CHECK_CORNER) in slow) echo SS;; typ) echo TT;; fast) echo FF;; esac); \
-	FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) NETLIST=$(CURDIR)/$(SIGNOFF_RUN)/layout/final.v \
-	  SPEF=$(CURDIR)/$(SIGNOFF_RUN)/parasitics/$$tag.spef MODE=$(HANDOFF_CHECK_MODE) CORNER=$(HANDOFF_CHECK_CORNER) \
-	  OUT=$(CURDIR)/$(HANDOFF_TIMING_DIR)/one/$(HANDOFF_CHECK_MODE)_$(HANDOFF_CHECK_CORNER).tsv \
-	  $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_TIMING_DIR)/one/timing.log 2>&1 \
-	  || { tail -20 $(HANDOFF_TIMING_DIR)/one/timing.log; exit 1; }; \
-	python3 scripts/compare_slack.py --signoff $(SIGNOFF_RUN) --timing $(HANDOFF_TIMING_DIR)/one \
+	python3 scripts/compare_slack.py --against $(HANDOFF_ONE_DIR)/constraints --timing $(HANDOFF_ONE_DIR)/handoff \
 	  --modes $(HANDOFF_CHECK_MODE) --corners $$tag
 
 # Picture of the routed design

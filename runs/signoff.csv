@@ -1,18 +1,18 @@
 name,figure,value
 pmi_engine,bench_lanes,2
 pmi_engine,bench_report_cycles,56984
-pmi_engine,cell_area_um2,9707.8
+pmi_engine,cell_area_um2,9645.59
 pmi_engine,core_area_um2,32471.3
 pmi_engine,die_area_um2,33257.7
 pmi_engine,die_aspect,1.19838
 pmi_engine,excepted_endpoints,1698
 pmi_engine,exceptions,15
-pmi_engine,hold_slack_ns,0.009963
+pmi_engine,hold_slack_ns,0.007442
 pmi_engine,max_delays_ns,15.889
 pmi_engine,period_ns,0.889
-pmi_engine,power_mw,72.5875
+pmi_engine,power_mw,72.5618
 pmi_engine,report_throughput,113968
-pmi_engine,setup_slack_ns,0.041469
+pmi_engine,setup_slack_ns,0.032124
 pmi_engine,synth_cells,55399
 pmi_engine,timed_endpoints,47148
-pmi_engine,wire_length_um,486053
+pmi_engine,wire_length_um,480527

@@ -1,6 +1,8 @@
 # Timing of the hand-off at one corner in one mode, as an integrator reads it: sta -exit scripts/handoff_timing.tcl,
 # with FLOW_DIR, HANDOFF_DIR, NETLIST, SPEF, CORNER (slow, typ or fast), MODE and OUT set. OUT gets the worst slack
-# of each kind in ns and the budgets' reference registers, and OUT's .slews file the input ports' slews in ps.
+# of each kind in ns and the budgets' reference registers with their clock arrivals in ns, and OUT's .slews file the input ports' slews in ps.
+# With CONSTRAINTS set, the project's SDC of the mode is timed in place of the hand-off's, with its budgets
+# referred by sign-off's helper in this one-corner session.
 source $::env(FLOW_DIR)/settings.tcl
 source [file dirname [info script]]/handoff_libs.tcl
 set handoff $::env(HANDOFF_DIR)
@@ -11,7 +13,7 @@ set tag [dict get {slow SS typ TT fast FF} $corner]
 # Any warning while the hand-off is read counts as a failure.
 proc read_checked {command args} {
   sta::redirect_string_begin
-  set failed [catch { $command {*}$args } message]
+  set failed [catch { uplevel #0 [list $command {*}$args] } message]
   set text [sta::redirect_string_end]
   puts -nonewline $text
   if {$failed} { error "$command: $message" }
@@ -29,8 +31,14 @@ foreach lib [handoff_libraries $tag $handoff/lib] {
 read_checked read_verilog $::env(NETLIST)
 read_checked link_design pmi_engine
 read_checked read_spef $::env(SPEF)
-set sdc $handoff/pmi_engine_${mode}_$corner.sdc
-read_checked read_sdc $sdc
+if {[info exists ::env(CONSTRAINTS)]} {
+  set sdc $::env(CONSTRAINTS)
+  set ::clock_tree_built 1
+  read_checked source $sdc
+} else {
+  set sdc $handoff/pmi_engine_${mode}_$corner.sdc
+  read_checked read_sdc $sdc
+}
 report_parasitic_annotation
 
 # Analysis as sign-off makes it
@@ -55,15 +63,27 @@ foreach {side label} {max setup min hold} {
 }
 
 # Budget references
-set sdc_file [open $sdc]
-set sdc_text [read $sdc_file]
-close $sdc_file
 set references 0
-foreach {line variable pin} [regexp -all -inline -line {^set\s+(\w+_reference)\s+\[get_pins\s+\{([^\}]+)\}\]$} $sdc_text] {
-  set clocks [lsort -unique [lmap {use clock} [regexp -all -inline "\\-clock\\s+(\\w+)\\s+-reference_pin\\s+\\\$$variable\\M" $sdc_text] { set clock }]]
-  if {[llength $clocks] != 1} { error "$sdc: \$$variable serves the clocks '$clocks', not one" }
-  puts $out [format "reference\t%s\t%s" $clocks $pin]
-  incr references
+if {[info exists ::env(CONSTRAINTS)]} {
+  foreach name [info globals *_edge] {
+    set words [set ::$name]
+    if {[llength $words] != 4 || [lindex $words 0] ne "-clock" || [lindex $words 2] ne "-reference_pin"} {
+      error "$sdc: $name holds '$words', no reference register"
+    }
+    puts $out [format "reference\t%s\t%s\t%.6f" [lindex $words 1] [get_full_name [lindex $words 3]] \
+      [expr {[get_property [lindex $words 3] arrival_max_rise] * 1e-3}]]
+    incr references
+  }
+} else {
+  set sdc_file [open $sdc]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  foreach {line variable pin} [regexp -all -inline -line {^set\s+(\w+_reference)\s+\[get_pins\s+\{([^\}]+)\}\]$} $sdc_text] {
+    set clocks [lsort -unique [lmap {use clock} [regexp -all -inline "\\-clock\\s+(\\w+)\\s+-reference_pin\\s+\\\$$variable\\M" $sdc_text] { set clock }]]
+    if {[llength $clocks] != 1} { error "$sdc: \$$variable serves the clocks '$clocks', not one" }
+    puts $out [format "reference\t%s\t%s\t%.6f" $clocks $pin [expr {[get_property [get_pins $pin] arrival_max_rise] * 1e-3}]]
+    incr references
+  }
 }
 if {!$references} { error "$sdc names no reference register" }
 close $out

@@ -177,8 +177,7 @@ says = "m_axis_tvalid is x"
 name = "swapped_reference"
 build = "python3 tests/faults/swap_reference.py build/handoff/pmi_engine_func_slow.sdc build/handoff/pmi_engine_func_fast.sdc"
 command = "make check_handoff_sdc HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=slow"
-says = "FAIL hand-off timing against sign-off"
-needs = ["build/handoff/pmi_engine_func_slow.sdc", "build/handoff/pmi_engine_func_fast.sdc",
-         "build/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
-         "build/signoff/pmi_engine/layout/final.v", "build/signoff/pmi_engine/parasitics/SS.spef",
-         "build/signoff/pmi_engine/timing/func/SS/sta.tsv"]
+says = "FAIL hand-off timing against constraints"
+needs = ["build/final/pmi_engine.v", "build/handoff/work/pmi_engine.spef",
+         "build/handoff/pmi_engine_func_slow.sdc", "build/handoff/pmi_engine_func_fast.sdc",
+         "build/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]
