@@ -5,7 +5,7 @@ These notes are for the chip integrator. ``pmi_engine`` is one flat ASAP7 block
 that sits against the CSI stream switch on its north edge. What the pins do is
 specified in the PMI engine interface specification. This page gives what the
 integrator needs to place, clock, power, test and time the block, with figures
-from the layout of run 015, which the flow rebuilds from a clean checkout.
+from the layout of run 019, which the flow rebuilds from a clean checkout.
 
 The estimate buffer's register file (fakeregfile_128x64) is laid out and
 signed off against a copy of its abstract whose M4 supply stripes stop
@@ -42,20 +42,20 @@ Clock           Period      Relation
 
 Port budgets count from the mean clock arrival at the block's own registers
 (clock gates and macros left out), so the integrator balances the top's clock
-to that mean, not to the clock pin. In run 015 the means are:
+to that mean, not to the clock pin. In run 019 the means are:
 
 ============  ==========  ==========  ==========
 Clock         SS          TT          FF
 ============  ==========  ==========  ==========
-``core_clk``  250.7 ps    182.8 ps    144.0 ps
-``apb_clk``   75.9 ps     55.7 ps     43.8 ps
+``core_clk``  248.3 ps    181.1 ps    142.9 ps
+``apb_clk``   75.8 ps     55.6 ps     43.8 ps
 ============  ==========  ==========  ==========
 
-The core clock tree has 57.4 ps of skew, and its port registers arrive within
-35.9 ps of the mean. The worst slew at a register clock pin is 45.4 ps at TT.
-The SRAMs are clocked from one level below the root buffer, 20 to 45 ps (SS)
-ahead of the registers that write them, which covers most of their input
-hold.
+The core clock tree has 45.7 ps of skew, and its port registers arrive within
+23.5 ps of the mean. The worst slew at a register clock pin is 45.2 ps at TT.
+The SRAMs are clocked from one level below the root buffer, through twins of
+that level's drivers, 20 to 45 ps (SS) ahead of the registers that write them,
+which covers most of their input hold.
 
 ===============================  ======  ======  ===============  ==========
 Ports                            Input   Output  Clock            Load
@@ -79,9 +79,9 @@ synchronized inside. In scan shift both clocks run at 10 ns and every port has
 (BUFx2_ASAP7_75t_L, 0.38 to 0.52 fF of pin at SS plus 0.10 fF of wire), and
 the buffer feeds both the register ``hold_q`` and the egress's load enable,
 because the egress may load a new word only at an edge where ``hold_in`` is
-low. Its worst setup slack is +51.0 ps at SS, into the enable of the egress
+low. Its worst setup slack is +34.1 ps at SS, into the enable of the egress
 output clock gate, with the whole 444 ps input budget spent outside; its worst
-hold slack is +39.1 ps at FF (run 015). The switch's owner must therefore meet the
+hold slack is +18.0 ps at FF, into ``u_egress.out_valid`` (run 019). The switch's owner must therefore meet the
 444 ps budget on ``hold_in`` as on any other input.
 
 Resets
@@ -106,7 +106,7 @@ flip-flop but the six of the reset synchronizers is on one of nine chains.
 ``scan_en`` makes every scan flop take its scan input and holds every clock
 gate open; ``scan_mode`` bypasses the reset synchronizers. In functional mode
 both are held at 0 and ``scan_out`` has no function. The chains' order and
-polarity are those of run 015:
+polarity are those of run 019:
 
 =====  ================  =================  ============  =======  ========
 Chain  Input             Output             Clock         Flops    Polarity
@@ -208,22 +208,60 @@ against the pin plan and the netlist.
 
 The project's constraints count each port budget from the mean clock arrival
 at the block's registers, which they get from the sign-off command's helper in
-the session at hand. The hand-off SDCs name that register instead: one for
-each clock, chosen with SS, TT and FF loaded so that it lies nearest the mean
-at all three (``u_solver.inner_term_re[18]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_regs.prdata_q[25]$_DFFE_PP_/CLK`` for ``apb_clk``). Every
-budget is stated as ``-clock CLOCK -reference_pin`` that register's clock pin,
-the clocks are propagated, and nothing is sourced. Times are in ps and
-capacitances in fF, as in the ASAP7 libraries.
+the session at hand. Sign-off times each corner in a session of its own, so
+the register nearest the mean differs from corner to corner. The hand-off SDCs
+name that register instead, one SDC for each mode and corner
+(``pmi_engine_MODE_CORNER.sdc``), each picked with only that corner's
+libraries loaded, on the routed layout's parasitics. Use the SDC of the corner
+being timed. The two modes name the same registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``
+     - ``apb_clk``
+   * - SS
+     - ``u_solver.u_re[0][1]$_DFF_P_/CLK``
+     - ``u_regs.shadow_thresh[12]$_DFFE_PP_/CLK``
+   * - TT
+     - ``u_solver.g_square[1].u_re.partial[1][7]$_DFF_P_/CLK``
+     - ``u_regs.status_copy[2]$_DFFE_PP_/CLK``
+   * - FF
+     - ``g_lane[1].u_lane.row_im[20]$_DFFE_PP_/CLK``
+     - ``u_regs.status_copy[15]$_DFFE_PP_/CLK``
+
+Every budget is stated as ``-clock CLOCK -reference_pin`` that register's
+clock pin, the clocks are propagated, and nothing is sourced. Times are in ps
+and capacitances in fF, as in the ASAP7 libraries.
 
 To time the block alone, read the kit's libraries with the sequential ones from
-``lib/``, then the netlist, the corner's SPEF and the mode's SDC, one corner a
-session, with the SDC's derates. The kit's own sequential libraries make the
-clock gates' arc depend on their enables, so most registers would go untimed
-in scan shift; the copies drop that condition. Timed this way (run 015), every
-worst slack lies within 0.21 ps of sign-off's but four at SS: the port outputs'
-setup and hold in ``func`` read 1.3 and 1.5 ps worse, and a recovery and a
-setup check in ``shift`` with 6.2 ns of slack read 1.3 ps better. Sign-off
-picks the reference register in each corner's session, and on this layout no
-one register lies that close to the mean at all three corners.
-The Liberty views describe functional mode only.
+``lib/``, then the netlist, the corner's SPEF and the mode's SDC of that
+corner, one corner a session, with the SDC's derates. The kit's own sequential
+libraries make the clock gates' arc depend on their enables, so most registers
+would go untimed in scan shift; the copies drop that condition. Timed this way
+(run 019), every reference register equals sign-off's, and every worst slack of
+each kind lies within 1 ps of sign-off's, in both modes at SS, TT and FF
+(``make check_handoff``).
+
+The Liberty views model the block as one cell for each mode at SS and FF,
+written one mode and corner a session from that corner's SDC without its
+driving cell. Their setup and hold checks hold the block's own derates; their
+delay arcs do not, so the top's derates apply to them as to any cell, and
+each delay arc has its early values in a second timing group. Timed at the
+SDC's input slews and loads against the routed netlist, 5,436 of 5,660 port
+figures agree within 1 ps (run 019). The rest, listed as a miss:
+
+* 217 figures where the view asks more than the block needs, on the APB
+  inputs and the stream handshake ports, up to 13.2 ps of hold on
+  ``apb_paddr[11]``. Their paths run through AND-OR cells whose delay depends
+  on the other inputs, which the tool that writes the views reads faster than
+  OpenSTA does.
+* 7 figures where the view is optimistic, all in scan shift: up to 58.6 ps
+  on ``core_rst_n`` into ``apb_clk`` registers, and 1.4 ps on three ports.
+  The shift SDC bounds the path from ``core_rst_n`` into ``apb_clk`` with
+  ``set_max_delay -ignore_clock_latency``, and a view's arc carries the clock
+  latency. These paths keep 3.6 to 6.5 ns of slack.
+
+Where a top needs those ports to 1 ps, it can time them on the netlist and
+SPEF of the hand-off.

@@ -1,6 +1,75 @@
 Release notes
 =============
 
+1.2
+---
+
+Released on 2026-12-24 from commit 26870b9, by the release run (run 020): a
+fresh clone built from an empty folder with ``make signoff
+SIGNOFF_FLAGS=--release``. Its record comes from run 019, a ``--record`` run
+of commit ae9fb75 that gives the same final DEF. The release run passed the
+whole sign-off at the release bars (SIGNOFF PASS, 31 checks, faults 5 of 5,
+record 19 of 19) and every project check but the Liberty part of ``make
+check_handoff``, which is listed below.
+
+This is a change of the layout and the hand-off of release 1.1 (commit
+6c5bda8, which still builds its final DEF and views byte for byte, run 020). The RTL (commit
+1d6ed9c), the outline, the pins, the macros, the scan chains and every target
+stay as they were.
+
+* The SRAM clock buffers hang on a twin of each level-two driver of the tree,
+  so the net above the ingress beat registers' clock gate keeps the load that
+  the tree balanced.
+* The stream inputs are padded for hold in the ECO alone, on its extraction,
+  and every hold repair buffers only the ends under its margin.
+* The hand-off has an SDC for each mode at SS, TT and FF, each naming the
+  reference register that sign-off picks at that corner, in place of one SDC
+  for each mode. Liberty views of the shift mode at SS and FF stand beside the
+  functional ones.
+* ``make check_handoff`` compares the reference registers by name, and the
+  views' port arcs with the netlist's timing, and it is one of the own checks.
+  The ``swapped_reference`` fault shows its SDC part failing on an SS SDC
+  with the FF references.
+
+=========================================  =============  =============
+Figure                                     1.1 (run 015)  1.2 (run 019)
+=========================================  =============  =============
+Hold buffers on SI pins                    256            115
+Hold buffers at macro inputs               12             0
+Hold buffers on D from input ports         801            541
+Median hold slack of those buffered pins   29.3           14.5
+Hold buffers on other D pins               257            22
+Hold buffers ahead of a gate               190            87
+Hold buffers, all                          1,520          765
+Placed cells, taps aside                   61,110         60,352
+Routed utilization                         55.7%          55.5%
+Cell area                                  9,708 um2      9,646 um2
+Workload power at TT                       72.59 mW       72.56 mW
+Leakage at TT                              1.311 mW       1.303 mW
+Setup WNS, func and shift at SS            +41.5, +3,597  +32.1, +3,573
+Hold WNS, func and shift at FF             +10.0, +10.0   +7.4, +7.4
+Port skew                                  35.9           23.5
+Clock skew, core_clk at SS                 57.4           45.7
+=========================================  =============  =============
+
+Slacks, skews and the median are in ps. The median of release 1.1 is the
+one that ``scripts/port_hold_slack.py`` gives on that layout; run 015 had
+quoted 27.6 ps.
+
+Open in this release, besides those of 1.0 that still stand (the corrected
+register file abstract, typical-only SRAM views, six mutant survivors, the
+reset assertion crossing and the reciprocal square root's expected failure):
+
+* The stream inputs keep 541 hold buffers, against fewer than 539, after
+  three attempts (run 017).
+* The Liberty views' port arcs differ from the netlist's timing by over 1 ps
+  on 224 of 5,660 figures, so ``make check_handoff`` fails (run 018): up to
+  13.2 ps pessimistic on the APB inputs, where the layout tool's timer reads
+  state-dependent cells faster than OpenSTA, and up to 58.6 ps optimistic on
+  ``core_rst_n`` into ``apb_clk`` registers in scan shift, under a bound that
+  ignores clock latency.
+* The DRC deck has checked 206 of the die's 340 windows of this layout.
+
 1.1
 ---
 

@@ -452,15 +452,15 @@ about 18 um clear of the back of its nearer wideband bank (``u_cov_wb0`` for lan
 The side channels hold the banks' pin wiring with the hold buffers at their
 inputs, and otherwise beam-fit logic in the west and solver logic in the east;
 no lane cell is placed there. These positions come from the routed layout of
-run 015 (the unit picture, ``runs/units.png``).
+run 019 (the unit picture, ``runs/units.png``), and they are those of run 015.
 
 A lane in a side channel would sit at one pair's pins and 100 um or more from
 the other pair, so the centre channel is the place that serves both lanes. Two
 other south rows were tried at placement in run 008: the pairs moved 18 um
 inward with 12 um channels, and the wideband banks turned to face the centre.
 Neither improved the worst path from a bank to a lane, so the row stays as it
-is. At sign-off (run 015) the bank-to-lane reads keep 80 ps of setup slack and
-the iterate broadcast 404 ps, against 41 ps on the worst path of the block.
+is. At sign-off (run 019) the bank-to-lane reads keep 79 ps of setup slack and
+the iterate broadcast 436 ps, against 32 ps on the worst path of the block.
 
 The three eigenvector RAMs stand in the upper right with their pins west
 toward the beam fit, and the estimate buffer under the ingress pins. Every
@@ -552,5 +552,5 @@ Die    199.638 x 166.590 um    33,258 um2
 The core is 3,657 sites by 609 rows with a 1.08 um margin to the die on every
 side. It comes from the measured cell area at the starting utilization of 54%
 (section Floorplan), 1.20:1 with the long side north. The routed design of the
-record run of release 1.1 (run 015) fills it to 55.7% (cells, taps and macros
-over the core), against 58.0% in release 1.0.
+record run of release 1.2 (run 019) fills it to 55.5% (cells, taps and macros
+over the core), against 55.7% in release 1.1 and 58.0% in release 1.0.

@@ -575,17 +575,19 @@ SDCs and the netlist, parasitics and timing of the sign-off run in progress.
        the four-state reset check above
      - ``ERROR 11.112 ns cycle 12: m_axis_tvalid is x``
    * - ``swapped_reference``
-     - ``make check_handoff_sdc`` (the SDC part of ``make check_handoff``,
-       functional mode at SS)
+     - ``make check_handoff_sdc``: the functional hand-off SDC at SS against
+       the functional constraints, both timed in OpenSTA on the final
+       netlist, the SDC part of ``make check_handoff`` without a sign-off run
      - The SS SDC of the functional mode given the FF SDC's reference
        registers, the case of one reference for every corner
-     - ``reference of core_clk: sign-off u_solver.g_pair[10].stored_y_im[1][17]$_DFF_P_/CLK,
-       hand-off u_solver.b_re[1][7]$_DFF_P_/CLK  FAIL``, a 2.3 ps gap on the
-       output setup, and ``FAIL hand-off timing against sign-off: 3 gaps``
-       (by hand on the release 1.1 layout)
+     - ``reference of core_clk: constraints ... hand-off
+       g_lane[1].u_lane.row_im[20]$_DFFE_PP_/CLK, late arrivals 267.162 and
+       265.099 ps FAIL``, 2.1 ps gaps on hold and output setup, and ``FAIL
+       hand-off timing against constraints: 5 gaps`` (run 020)
 
 The release runs of 1.0 and 1.1 (runs 010 and 016) planted the first four
-and caught each one (``faults``, 4 of 4 items in 35 s). A whole run without
+and caught each one (``faults``, 4 of 4 items in 35 s), and the release run of
+1.2 (run 020) all five (5 of 5 in 133 s). A whole run without
 ``--release`` plants only the lost reset and the swapped reference.
 
 The project's other scripts that pass or fail were each seen to fail once on

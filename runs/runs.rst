@@ -197,3 +197,33 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0 router markers
      - 55.5% (cell count)
+   * - 018_handoff_views, SDCs by corner and the port-arc check on release 1.1
+     - e26b930
+     - whole sign-off of release 1.1 (PASS); hand-off timing against
+       sign-off within 1 ps, Liberty port arcs 223 of 5,660 over 1 ps
+     - +41.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 17,947 (55.7%)
+   * - 019_record_1_2, record run from a fresh clone
+     - ae9fb75
+     - whole sign-off (FAIL, faults: the new fault's clean copy), record
+       written; hand-off SDCs within 1 ps, Liberty port arcs 224 over 1 ps
+     - +32.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 17,885 (55.5%)
+   * - 020_release_1_2
+     - 26870b9
+     - release run from a fresh clone (PASS at the release bars); Liberty
+       port arcs 224 over 1 ps, a listed miss
+     - +32.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 17,885 (55.5%)
