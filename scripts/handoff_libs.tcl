@@ -29,3 +29,15 @@ proc handoff_libraries {tag seq_dir} {
   }
   return $files
 }
+
+# A command that reads the hand-off in OpenSTA, run at global scope; any warning counts as a failure.
+proc read_checked {command args} {
+  sta::redirect_string_begin
+  set failed [catch { uplevel #0 [list $command {*}$args] } message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed} { error "$command: $message" }
+  foreach line [split $text "\n"] {
+    if {[regexp {^(Warning|Error)} $line] && ![regexp {^Warning 1212:} $line]} { error "$command: $line" }
+  }
+}

@@ -10,18 +10,6 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set tag [dict get {slow SS typ TT fast FF} $corner]
 
-# Any warning while the hand-off is read counts as a failure.
-proc read_checked {command args} {
-  sta::redirect_string_begin
-  set failed [catch { uplevel #0 [list $command {*}$args] } message]
-  set text [sta::redirect_string_end]
-  puts -nonewline $text
-  if {$failed} { error "$command: $message" }
-  foreach line [split $text "\n"] {
-    if {[regexp {^(Warning|Error)} $line] && ![regexp {^Warning 1212:} $line]} { error "$command: $line" }
-  }
-}
-
 # Cells
 foreach lib [handoff_libraries $tag $handoff/lib] {
   read_checked read_liberty $lib
