@@ -63,4 +63,9 @@ What was not run
 ----------------
 
 The sign-off run on that 1.1 build was not repeated. ``make hold_compare``
-was not run on the 1.2 layout.
+was not run on the 1.2 layout. ``.ci/run`` passed with an empty ``HOME`` on a
+fresh clone of commit 35f7681, which holds these records, in 7 min 24 s.
+After the release run, ``read_checked`` moved into ``scripts/handoff_libs.tcl``
+(8f0822c); ``make check_handoff`` and ``make check_handoff_sdc`` on the
+release build gave the same lines afterwards, and the rebuilt SDCs equal the
+committed ones.
