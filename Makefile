@@ -30,10 +30,14 @@ ci:
 
 # Layout from RTL to the ECO's GDS, the hand-off views and the picture, then the whole sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# The hand-off's timing sessions (six SDCs, then the Liberty views' 126 arc sessions of one thread each) run
+# side by side on every core
 SIGNOFF_FLAGS ?=
+HANDOFF_JOBS ?= $(shell nproc)
 signoff:
 	$(MAKE) $(FINAL_GDS)
 	$(MAKE) -j6 handoff_sdcs
+	$(MAKE) -j$(HANDOFF_JOBS) handoff_views
 	$(MAKE) signoff_layout
 	status=0; \
 	signoff run signoff/pmi_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmi_engine || status=1; \

@@ -169,14 +169,14 @@ against the pin plan and the netlist.
      - Liberty timing view
      - func
      - FF, 0.77 V, 0 C
-   * - ``pmi_engine_typ.lib``
+   * - ``pmi_engine_typ.lib`` (committed)
      - Liberty timing view
      - func
      - TT, 0.70 V, 25 C
-   * - ``pmi_engine_shift_slow.lib``, ``pmi_engine_shift_fast.lib`` (committed)
+   * - ``pmi_engine_shift_slow.lib``, ``_shift_typ``, ``_shift_fast`` (committed)
      - Liberty timing views
      - shift
-     - SS, FF
+     - SS, TT, FF, one file each
    * - ``pmi_engine_func_slow.sdc``, ``_typ``, ``_fast`` (committed)
      - constraints
      - func
@@ -244,24 +244,57 @@ would go untimed in scan shift; the copies drop that condition. Timed this way
 each kind lies within 1 ps of sign-off's, in both modes at SS, TT and FF
 (``make check_handoff``).
 
-The Liberty views model the block as one cell for each mode at SS and FF,
-written one mode and corner a session from that corner's SDC without its
-driving cell. Their setup and hold checks hold the block's own derates; their
-delay arcs do not, so the top's derates apply to them as to any cell, and
-each delay arc has its early values in a second timing group. Timed at the
-SDC's input slews and loads against the routed netlist, 5,436 of 5,660 port
-figures agree within 1 ps (run 019). The rest, listed as a miss:
+The Liberty views model the block as one cell for each mode at SS, TT and
+FF. They are written from OpenSTA's timing of the routed netlist with that
+corner's SPEF and the mode's hand-off SDC of that corner, with the budgets
+counted from the clock ports and the analysis that sign-off uses
+(``scripts/liberty_arcs.tcl``). Each arc is timed at every point of its
+table: data slew and clock slew for the setup and hold checks, clock slew and
+output load for clock to output, input slew and output load for the
+combinational arcs from the resets; the indices are the ASAP7 cells' own (5
+to 320 ps, 0.72 to 46.08 fF). Setup checks and late delays take late data
+and early clock, hold checks and early delays the other way round, as in
+OpenSTA's on-chip variation analysis with the SDC's derates. Clock to output
+is timed with each data input at the slew that the SDC's driver gives it,
+because the resets join the logic of the handshake outputs and their slew
+moves those outputs' clock arcs. Each delay arc has its early values in a
+second timing group with an ``sdf_cond``. The checks hold the block's own
+derates; the delay arcs do not, so the top's derates apply to them as to any
+cell. The clock pins carry the registers' earliest and latest clock arrival
+(``min_clock_tree_path``, ``max_clock_tree_path``) and the shortest period
+of their register paths; the views carry no pulse-width check.
 
-* 217 figures where the view asks more than the block needs, on the APB
-  inputs and the stream handshake ports, up to 13.2 ps of hold on
-  ``apb_paddr[11]``. Their paths run through AND-OR cells whose delay depends
-  on the other inputs, which the tool that writes the views reads faster than
-  OpenSTA does.
-* 7 figures where the view is optimistic, all in scan shift: up to 58.6 ps
-  on ``core_rst_n`` into ``apb_clk`` registers, and 1.4 ps on three ports.
-  The shift SDC bounds the path from ``core_rst_n`` into ``apb_clk`` with
-  ``set_max_delay -ignore_clock_latency``, and a view's arc carries the clock
-  latency. These paths keep 3.6 to 6.5 ns of slack.
+Each arc is written so that a top which reads the view with the hand-off
+SDC's own lines gets the netlist's slack: the value is the slack that the
+netlist gives, set against the slack that such a top gives for an arc of 0 ps
+and of 100 ps (``scripts/write_liberty.py`` and ``scripts/liberty_probe.tcl``).
+Where the SDC bounds a path with ``set_max_delay -ignore_clock_latency`` (the
+resets into both clocks in functional mode, and every crossing between the
+clocks, such as ``core_rst_n`` into ``apb_clk`` registers in scan shift), the
+netlist's slack leaves the clock latency out, and so does the arc: it holds
+the data delay and the check without the capture clock's latency, and a
+clock-to-output arc to an output of the other clock holds no launch latency.
+Keep these lines of the mode's hand-off SDC beside the view, as they stand:
 
-Where a top needs those ports to 1 ps, it can time them on the netlist and
-SPEF of the hand-off.
+* the ``set_max_delay -ignore_clock_latency`` lines from ``core_rst_n`` and
+  ``apb_rst_n`` to each clock (functional mode), and the
+  ``set_false_path -hold`` from them;
+* the ``set_max_delay -ignore_clock_latency`` lines between the clocks in
+  both directions, and the ``set_false_path -hold`` lines between them;
+* the clocks, their uncertainty, the input and output delays and loads, and
+  the derates.
+
+Without the ``set_max_delay`` lines the crossing and reset arcs would be
+timed as same-clock paths against the arc's latency-free value, which is
+optimistic by the clock latency; with them, the top gets the block's own
+slack. Budgets must be counted from the block's clock ports with the view, as
+it holds no register to refer to: replace ``-reference_pin`` by the clock at
+the block's pin.
+
+``make check_handoff`` times every port, edge and clock of both modes at SS,
+TT and FF twice in OpenSTA: on the routed netlist with sign-off's
+parasitics, and on a top that holds only the view. It does so at the SDC's
+slews and loads and again at one slew (30 ps, every input and clock) and one
+load (8 fF) that lie between the tables' indices, and fails on any figure
+more than 1 ps apart. For release 1.3 the figures are in the release notes
+and run 021.

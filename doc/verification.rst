@@ -540,8 +540,9 @@ their scripts and patch in ``tests/faults/``. Sign-off runs the check on a
 clean copy of the project and its build, where it must pass, then plants the
 fault in another copy and runs it again, where it must fail and print the
 given text. Three that need a layout are planted only in a release run. The
-swapped reference runs in every whole run, since it needs only the hand-off
-SDCs and the netlist, parasitics and timing of the sign-off run in progress.
+swapped reference and the moved arc run in every whole run, since they need
+only the hand-off views and the final netlist and parasitics, not the sign-off
+run in progress.
 
 .. list-table::
    :header-rows: 1
@@ -584,11 +585,24 @@ SDCs and the netlist, parasitics and timing of the sign-off run in progress.
        g_lane[1].u_lane.row_im[20]$_DFFE_PP_/CLK, late arrivals 267.162 and
        265.099 ps FAIL``, 2.1 ps gaps on hold and output setup, and ``FAIL
        hand-off timing against constraints: 5 gaps`` (run 020)
+   * - ``moved_arc``
+     - ``make check_handoff_view``: the functional Liberty view at SS against
+       the final netlist, both timed in OpenSTA at the SDC's slews and loads,
+       the Liberty part of ``make check_handoff`` for one mode and corner
+       without a sign-off run
+     - Every value of the setup table of ``apb_paddr[0]`` rising in
+       ``build/handoff/pmi_engine_slow.lib`` raised by 2 ps
+       (``tests/faults/move_arc.py``)
+     - ``FAIL func slow sdc setup apb_paddr[0] rise against apb_clk: netlist
+       2067.34 ps, Liberty 2065.22 ps, gap -2.12 ps`` and ``FAIL Liberty port
+       arcs against the netlist: 1413 figures compared, 1 over 1.0 ps or
+       unread`` (run 021)
 
 The release runs of 1.0 and 1.1 (runs 010 and 016) planted the first four
 and caught each one (``faults``, 4 of 4 items in 35 s), and the release run of
 1.2 (run 020) all five (5 of 5 in 133 s). A whole run without
-``--release`` plants only the lost reset and the swapped reference.
+``--release`` plants only the lost reset, the swapped reference and, from
+release 1.3, the moved arc.
 
 The project's other scripts that pass or fail were each seen to fail once on
 a bad input, outside sign-off: the path report on constraints with a

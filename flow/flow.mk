@@ -194,15 +194,28 @@ HANDOFF_SPEF := $(HANDOFF_WORK)/pmi_engine.spef
 HANDOFF_SEQ := $(foreach tag,SS TT FF,$(foreach vt,LVT SLVT,$(HANDOFF_DIR)/lib/asap7sc7p5t_SEQ_$(vt)_$(tag)_nldm_220123.lib))
 HANDOFF_MODES := func shift
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pmi_engine_$(mode)_$(corner).sdc))
+HANDOFF_NETLIST := $(HANDOFF_WORK)/pmi_engine.v
+LIBERTY_DIR := $(HANDOFF_WORK)/liberty
+LIBERTY_SESSIONS := apb_clk core_clk other
+LIBERTY_STEP := 100
+LIBERTY_LOADS := 0 1 2 3 4 5 6
+LIBERTY_ARCS = $(foreach session,$(LIBERTY_SESSIONS),$(foreach load,$(LIBERTY_LOADS),$(LIBERTY_DIR)/arcs_$(1)-$(2)-$(session)-$(load).tsv))
+LIBERTY_WRITE = --arcs $(call LIBERTY_ARCS,$(1),$(2)) --mode $(1) --corner-lib $(HANDOFF_DIR)/lib/asap7sc7p5t_SEQ_LVT_$(call CORNER_TAG,$(2))_nldm_220123.lib \
+  --lef $(HANDOFF_DIR)/pmi_engine.lef --netlist $(HANDOFF_NETLIST)
+CORNER_TAG = $(if $(filter slow,$(1)),SS,$(if $(filter typ,$(1)),TT,FF))
+VIEW_NAME = $(if $(filter func,$(1)),pmi_engine_$(2),pmi_engine_$(1)_$(2))
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(call VIEW_NAME,$(mode),$(corner)).lib))
+# OpenSTA on one thread, so that sessions side by side share the cores
+STA_ONE = sta -no_splash -threads 1 -exit
 HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow MACRO_LEF_DIR=$(CURDIR)/$(MACRO_LEF_DIR) LAYOUT_DEF=$(CURDIR)/$(FINAL_DEF)
 OPENROAD_RUN = openroad -no_splash -no_init -threads $(NUM_THREADS) -exit
-VIEW_FILES := pmi_engine.lef pmi_engine_slow.lib pmi_engine_fast.lib pmi_engine_shift_slow.lib pmi_engine_shift_fast.lib \
+VIEW_FILES := pmi_engine.lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call VIEW_NAME,$(mode),$(corner)).lib)) \
   $(notdir $(HANDOFF_SDCS)) pmi_engine_north_pins.txt
 
 .PHONY: handoff_views views check_views handoff check_handoff
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc_$(mode)_$(corner).sha))
 
-handoff_views: $(HANDOFF_DIR)/pmi_engine.lef $(HANDOFF_SDCS)
+handoff_views: $(HANDOFF_DIR)/pmi_engine.lef $(HANDOFF_SDCS) $(HANDOFF_LIBS)
 
 # The six SDC sessions are independent; make signoff runs them side by side
 .PHONY: handoff_sdcs
@@ -213,6 +226,11 @@ $(HANDOFF_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 	@mkdir -p $(@D)
 	python3 scripts/icg_liberty.py $< $@
 
+# The final netlist without its tap cells, which have no timing view
+$(HANDOFF_NETLIST): $(FINAL_GDS)
+	@mkdir -p $(@D)
+	grep -v '^ *TAPCELL_ASAP7_75t_L [A-Za-z0-9_]* ();$$' $(FINAL_DIR)/pmi_engine.v > $@
+
 # Parasitics
 $(HANDOFF_WORK)/extract.sha: $(FINAL_GDS) FORCE
 	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/handoff_extract.tcl scripts/handoff_libs.tcl $(FINAL_DEF) $(REGFILE_LEF)
@@ -222,7 +240,7 @@ $(HANDOFF_SPEF): $(HANDOFF_WORK)/extract.sha
 	$(HANDOFF_ENV) SPEF=$(CURDIR)/$@ $(OPENROAD_RUN) scripts/handoff_extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/extract.log; exit 1; }
 
-# SDC of each mode and corner with its budget references named (stem MODE_CORNER)
+# SDC of each mode and corner with its budgets references named (stem MODE_CORNER)
 $(HANDOFF_WORK)/sdc_%.sha: $(HANDOFF_SPEF) $(HANDOFF_SEQ) FORCE
 	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/handoff_sdc.tcl scripts/handoff_libs.tcl \
 	  constraints/pmi_engine_$(firstword $(subst _, ,$*)).sdc $(HANDOFF_SPEF) $(HANDOFF_SEQ)
@@ -235,24 +253,67 @@ $(HANDOFF_DIR)/pmi_engine_%.sdc: $(HANDOFF_WORK)/sdc_%.sha
 	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	@grep '^reference of' $(HANDOFF_WORK)/sdc_$*.log
 
-# Liberty of both modes, LEF and north pins. A view is written from its mode's SDC at its corner without
-# set_driving_cell, which would add the input buffer's delay into every arc of the model. The shift
-# views are written at the slow and fast corners only.
-HANDOFF_VIEW_RUNS := $(foreach corner,$(HANDOFF_CORNERS),func:$(corner)) shift:slow shift:fast
+# Liberty views of both modes at each corner, from the port timing of the routed netlist in OpenSTA with the mode's
+# hand-off SDC at that corner (scripts/liberty_arcs.tcl, one session for each clock and one for the rest at each
+# output load, run side by side; stem MODE-CORNER-SESSION-LOAD). scripts/write_liberty.py writes each arc so that a top which reads the view with the
+# same SDC gets the netlist's slack, from two probe views timed on such a top (scripts/liberty_probe.tcl).
+# The input slews that each SDC's drivers give on the netlist (stem MODE_CORNER)
+$(LIBERTY_DIR)/drive_%.sha: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_SEQ) FORCE
+	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/handoff_timing.tcl scripts/handoff_libs.tcl $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
+	  $(HANDOFF_DIR)/pmi_engine_$*.sdc $(HANDOFF_SEQ)
 
-$(HANDOFF_WORK)/views.sha: $(FINAL_GDS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(FLOW_SEQ) FORCE
-	@scripts/stamp.sh $@ -- $(FLOW_COMMON) flow/handoff.tcl flow/clock_report.tcl $(FINAL_DB) $(HANDOFF_SPEF) \
-	  $(HANDOFF_SDCS)
+$(LIBERTY_DIR)/drive_%.slews: $(LIBERTY_DIR)/drive_%.sha
+	FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) NETLIST=$(CURDIR)/$(HANDOFF_NETLIST) SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
+	  MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) OUT=$(CURDIR)/$(LIBERTY_DIR)/drive_$*.tsv \
+	  $(STA_ONE) scripts/handoff_timing.tcl > $(LIBERTY_DIR)/drive_$*.log 2>&1 || { tail -20 $(LIBERTY_DIR)/drive_$*.log; exit 1; }
+
+$(LIBERTY_DIR)/arcs_%.sha: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_SEQ) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_DIR)/drive_$(mode)_$(corner).slews)) FORCE
+	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/liberty_arcs.tcl scripts/handoff_libs.tcl $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
+	  $(HANDOFF_DIR)/pmi_engine_$(word 1,$(subst -, ,$*))_$(word 2,$(subst -, ,$*)).sdc $(HANDOFF_SEQ) \
+	  $(LIBERTY_DIR)/drive_$(word 1,$(subst -, ,$*))_$(word 2,$(subst -, ,$*)).slews
+
+$(LIBERTY_DIR)/arcs_%.tsv: $(LIBERTY_DIR)/arcs_%.sha
+	@echo "Liberty arcs, $*"
+	FLOW_DIR=$(CURDIR)/flow LIB_DIR=$(CURDIR)/$(HANDOFF_DIR)/lib NETLIST=$(CURDIR)/$(HANDOFF_NETLIST) SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
+	  SDC=$(CURDIR)/$(HANDOFF_DIR)/pmi_engine_$(word 1,$(subst -, ,$*))_$(word 2,$(subst -, ,$*)).sdc \
+	  SLEWS=$(CURDIR)/$(LIBERTY_DIR)/drive_$(word 1,$(subst -, ,$*))_$(word 2,$(subst -, ,$*)).slews \
+	  CORNER=$(word 2,$(subst -, ,$*)) ARCS=$(word 3,$(subst -, ,$*)) LOAD=$(word 4,$(subst -, ,$*)) OUT=$(CURDIR)/$@.part \
+	  $(STA_ONE) scripts/liberty_arcs.tcl > $(LIBERTY_DIR)/arcs_$*.log 2>&1 || { tail -20 $(LIBERTY_DIR)/arcs_$*.log; exit 1; }
+	mv $@.part $@
+
+define LIBERTY_VIEW
+$(LIBERTY_DIR)/view_$(1)-$(2).sha: $(call LIBERTY_ARCS,$(1),$(2)) $(HANDOFF_DIR)/pmi_engine.lef FORCE
+	@scripts/stamp.sh $$@ -- flow/settings.tcl scripts/write_liberty.py scripts/liberty_probe.tcl scripts/handoff_libs.tcl \
+	  $(call LIBERTY_ARCS,$(1),$(2)) $(HANDOFF_DIR)/pmi_engine.lef $(HANDOFF_NETLIST) $(HANDOFF_DIR)/pmi_engine_$(1)_$(2).sdc
+
+$(HANDOFF_DIR)/$(call VIEW_NAME,$(1),$(2)).lib: $(LIBERTY_DIR)/view_$(1)-$(2).sha
+	@echo "Liberty view, $(1) at $(2)"
+	for step in 0 $(LIBERTY_STEP); do \
+	  python3 scripts/write_liberty.py probe --value $$$$step --name probe_$$$$step $(call LIBERTY_WRITE,$(1),$(2)) \
+	    --out $(LIBERTY_DIR)/probe_$(1)-$(2)_$$$$step.lib || exit 1; \
+	  ( FLOW_DIR=$(CURDIR)/flow LIB_DIR=$(CURDIR)/$(HANDOFF_DIR)/lib NETLIST=$(CURDIR)/$(HANDOFF_NETLIST) \
+	      MODEL=$(CURDIR)/$(LIBERTY_DIR)/probe_$(1)-$(2)_$$$$step.lib SDC=$(CURDIR)/$(HANDOFF_DIR)/pmi_engine_$(1)_$(2).sdc CORNER=$(2) \
+	      OUT=$(CURDIR)/$(LIBERTY_DIR)/probe_$(1)-$(2)_$$$$step.tsv $(STA_ONE) scripts/liberty_probe.tcl \
+	      > $(LIBERTY_DIR)/probe_$(1)-$(2)_$$$$step.log 2>&1 || { tail -20 $(LIBERTY_DIR)/probe_$(1)-$(2)_$$$$step.log; exit 1; } ) & \
+	done; status=0; for job in $$$$(jobs -p); do wait $$$$job || status=1; done; exit $$$$status
+	python3 scripts/write_liberty.py view --name $(call VIEW_NAME,$(1),$(2)) $(call LIBERTY_WRITE,$(1),$(2)) \
+	  --probe $(LIBERTY_DIR)/probe_$(1)-$(2)_0.tsv $(LIBERTY_DIR)/probe_$(1)-$(2)_$(LIBERTY_STEP).tsv --step $(LIBERTY_STEP) --out $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call LIBERTY_VIEW,$(mode),$(corner)))))
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_DIR)/view_$(mode)-$(corner).sha \
+  $(foreach session,$(LIBERTY_SESSIONS),$(foreach load,$(LIBERTY_LOADS),$(LIBERTY_DIR)/arcs_$(mode)-$(corner)-$(session)-$(load).sha \
+  $(LIBERTY_DIR)/arcs_$(mode)-$(corner)-$(session)-$(load).tsv)) $(LIBERTY_DIR)/drive_$(mode)_$(corner).sha \
+  $(LIBERTY_DIR)/drive_$(mode)_$(corner).slews))
+
+# LEF abstract and north pins, in one session, and the clock pins' slew at TT
+$(HANDOFF_WORK)/views.sha: $(FINAL_GDS) $(FLOW_SEQ) FORCE
+	@scripts/stamp.sh $@ -- $(FLOW_COMMON) flow/handoff.tcl flow/clock_report.tcl $(FINAL_DB) $(HANDOFF_SPEF)
 
 $(HANDOFF_DIR)/pmi_engine.lef: $(HANDOFF_WORK)/views.sha
-	@echo "hand-off views"
-	for run in $(HANDOFF_VIEW_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
-	  grep -v '^set_driving_cell' $(HANDOFF_DIR)/pmi_engine_$${mode}_$$corner.sdc > $(HANDOFF_WORK)/pmi_engine_views_$${mode}_$$corner.sdc; \
-	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(FINAL_DB) MODE=$$mode \
-	    SDC_VIEWS=$(CURDIR)/$(HANDOFF_WORK)/pmi_engine_views_$${mode}_$$corner.sdc SPEF=$(CURDIR)/$(HANDOFF_SPEF) OUT_DIR=$(CURDIR)/$(HANDOFF_DIR) \
-	    $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/views_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/views_$${mode}_$$corner.log; exit 1; }; \
-	done
+	@echo "hand-off abstract"
+	$(LAYOUT_ENV) LAYOUT_CORNERS=slow IN_DB=$(CURDIR)/$(FINAL_DB) OUT_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	  $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 	$(LAYOUT_ENV) LAYOUT_CORNERS=typ IN_DB=$(CURDIR)/$(FINAL_DB) SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
 	  $(LAYOUT_RUN) flow/clock_report.tcl > $(HANDOFF_WORK)/clocks_typ.log 2>&1 || { tail -20 $(HANDOFF_WORK)/clocks_typ.log; exit 1; }
 	@grep '^clock pin slew' $(HANDOFF_WORK)/clocks_typ.log
@@ -277,9 +338,10 @@ handoff: handoff_views $(HANDOFF_SEQ)
 
 # Timing of the hand-off as an integrator reads it, one mode and corner a session, against the sign-off
 # run: the netlist with each corner's SDC, and the port arcs of the Liberty views against the netlist's
-# own port timing at the SDC's input slews and loads
+# own port timing, at the SDC's input slews and loads and at one slew and load between the tables' indices
 HANDOFF_TIMING_DIR := $(HANDOFF_WORK)/timing
-HANDOFF_PORT_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(foreach view,netlist liberty,$(mode):$(corner):$(view))))
+HANDOFF_PORT_POINTS := sdc between
+HANDOFF_PORT_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach view,netlist liberty,$(foreach point,$(HANDOFF_PORT_POINTS),$(mode):$(corner):$(view):$(point)))))
 STA_RUN = sta -no_splash -exit
 
 check_handoff: handoff
@@ -289,30 +351,54 @@ check_handoff: handoff
 	  name=$${mode}_$$corner; echo "hand-off timing, $$mode at $$corner"; \
 	  ( FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) NETLIST=$(CURDIR)/$(HANDOFF_DIR)/pmi_engine.v \
 	      SPEF=$(CURDIR)/$(HANDOFF_DIR)/pmi_engine_$$corner.spef MODE=$$mode CORNER=$$corner OUT=$(CURDIR)/$(HANDOFF_TIMING_DIR)/$$name.tsv \
-	      $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_TIMING_DIR)/$$name.log 2>&1 \
+	      $(STA_ONE) scripts/handoff_timing.tcl > $(HANDOFF_TIMING_DIR)/$$name.log 2>&1 \
 	    || { rm -f $(HANDOFF_TIMING_DIR)/$$name.tsv; tail -20 $(HANDOFF_TIMING_DIR)/$$name.log; exit 1; } ) & \
 	done; done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
-	for run in $(HANDOFF_PORT_RUNS); do IFS=: read mode corner view <<< "$$run"; \
-	  name=ports_$${mode}_$${corner}_$$view; echo "hand-off port timing, $$mode at $$corner, $$view"; \
-	  ( FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) MODE=$$mode CORNER=$$corner VIEW=$$view \
-	      SLEWS=$(CURDIR)/$(HANDOFF_TIMING_DIR)/$${mode}_$$corner.slews OUT=$(CURDIR)/$(HANDOFF_TIMING_DIR)/$$name.tsv \
-	      $(STA_RUN) scripts/handoff_ports.tcl > $(HANDOFF_TIMING_DIR)/$$name.log 2>&1 \
-	    || { rm -f $(HANDOFF_TIMING_DIR)/$$name.tsv; tail -20 $(HANDOFF_TIMING_DIR)/$$name.log; exit 1; } ) & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	$(MAKE) --no-print-directory handoff_port_runs HANDOFF_PORT_DIR=$(HANDOFF_TIMING_DIR) HANDOFF_PORT_NETLIST=$(CURDIR)/$(HANDOFF_DIR)/pmi_engine.v \
+	  HANDOFF_PORT_RUNS="$(HANDOFF_PORT_RUNS)"
 	status=0; \
 	python3 scripts/compare_slack.py --signoff $(SIGNOFF_RUN) --report --timing $(HANDOFF_TIMING_DIR) \
 	  > $(HANDOFF_TIMING_DIR)/compare_slack.txt || status=1; cat $(HANDOFF_TIMING_DIR)/compare_slack.txt; \
 	python3 scripts/compare_ports.py --timing $(HANDOFF_TIMING_DIR) > $(HANDOFF_TIMING_DIR)/compare_ports.txt || status=1; \
-	  grep -E '^(worst|FAIL|PASS)' $(HANDOFF_TIMING_DIR)/compare_ports.txt; exit $$status
+	  grep -E '^(worst|table|FAIL|PASS)' $(HANDOFF_TIMING_DIR)/compare_ports.txt; exit $$status
+
+# Port sessions side by side (HANDOFF_PORT_RUNS of MODE:CORNER:VIEW:POINT into HANDOFF_PORT_DIR); the input slews
+# come from the folder's MODE_CORNER.slews, and NETLIST and SPEF from HANDOFF_PORT_NETLIST and HANDOFF_PORT_SPEF
+# where they are set
+.PHONY: handoff_port_runs
+handoff_port_runs:
+	for run in $(HANDOFF_PORT_RUNS); do IFS=: read mode corner view point <<< "$$run"; \
+	  name=ports_$${mode}_$${corner}_$${view}_$$point; echo "hand-off port timing, $$mode at $$corner, $$view, $$point"; \
+	  ( FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) MODE=$$mode CORNER=$$corner VIEW=$$view POINT=$$point \
+	      $(if $(HANDOFF_PORT_NETLIST),NETLIST=$(HANDOFF_PORT_NETLIST)) $(if $(HANDOFF_PORT_SPEF),SPEF=$(HANDOFF_PORT_SPEF)) \
+	      SLEWS=$(HANDOFF_PORT_DIR)/$${mode}_$$corner.slews OUT=$(HANDOFF_PORT_DIR)/$$name.tsv \
+	      $(STA_ONE) scripts/handoff_ports.tcl > $(HANDOFF_PORT_DIR)/$$name.log 2>&1 \
+	    || { rm -f $(HANDOFF_PORT_DIR)/$$name.tsv; tail -20 $(HANDOFF_PORT_DIR)/$$name.log; exit 1; } ) & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 
 # The hand-off SDC of one mode at one corner against the mode's own constraints, both timed on the final
-# netlist (without its tap cells, which have no timing view) and the hand-off parasitics in one-corner sessions, with no sign-off run needed; the fault of a
-# swapped reference register runs it
+# netlist (without its tap cells, which have no timing view) and the hand-off parasitics in one-corner sessions,
+# with no sign-off run needed; the fault of a swapped reference register runs it. check_handoff_view then times
+# the mode's Liberty view at that corner against the same netlist at the SDC's slews and loads; the fault of a
+# moved arc runs it.
 HANDOFF_CHECK_MODE ?= func
 HANDOFF_CHECK_CORNER ?= slow
 HANDOFF_ONE_DIR := $(HANDOFF_TIMING_DIR)/one
-.PHONY: check_handoff_sdc
-check_handoff_sdc:
+.PHONY: check_handoff_sdc check_handoff_view handoff_one
+check_handoff_sdc: handoff_one
+	tag=$$(case $(HANDOFF_CHECK_CORNER) in slow) echo SS;; typ) echo TT;; fast) echo FF;; esac); \
+	python3 scripts/compare_slack.py --against $(HANDOFF_ONE_DIR)/constraints --timing $(HANDOFF_ONE_DIR)/handoff \
+	  --modes $(HANDOFF_CHECK_MODE) --corners $$tag
+
+check_handoff_view: handoff_one
+	rm -f $(HANDOFF_ONE_DIR)/handoff/ports_*.tsv
+	$(MAKE) --no-print-directory handoff_port_runs HANDOFF_PORT_DIR=$(CURDIR)/$(HANDOFF_ONE_DIR)/handoff \
+	  HANDOFF_PORT_NETLIST=$(CURDIR)/$(HANDOFF_NETLIST) HANDOFF_PORT_SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
+	  HANDOFF_PORT_RUNS="$(foreach view,netlist liberty,$(HANDOFF_CHECK_MODE):$(HANDOFF_CHECK_CORNER):$(view):sdc)"
+	python3 scripts/compare_ports.py --timing $(HANDOFF_ONE_DIR)/handoff --modes $(HANDOFF_CHECK_MODE) \
+	  --corners $(HANDOFF_CHECK_CORNER) --points sdc
+
+handoff_one:
 	@mkdir -p $(HANDOFF_ONE_DIR)/handoff $(HANDOFF_ONE_DIR)/constraints
 	rm -f $(HANDOFF_ONE_DIR)/*/*.tsv
 	grep -v '^ *TAPCELL_ASAP7_75t_L [A-Za-z0-9_]* ();$$' $(FINAL_DIR)/pmi_engine.v > $(HANDOFF_ONE_DIR)/pmi_engine.v
@@ -322,12 +408,9 @@ check_handoff_sdc:
 	    FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) NETLIST=$(CURDIR)/$(HANDOFF_ONE_DIR)/pmi_engine.v \
 	      SPEF=$(CURDIR)/$(HANDOFF_SPEF) MODE=$(HANDOFF_CHECK_MODE) CORNER=$(HANDOFF_CHECK_CORNER) \
 	      OUT=$(CURDIR)/$(HANDOFF_ONE_DIR)/$$side/$$name.tsv \
-	      $(STA_RUN) scripts/handoff_timing.tcl > $(HANDOFF_ONE_DIR)/$$side/$$name.log 2>&1 \
+	      $(STA_ONE) scripts/handoff_timing.tcl > $(HANDOFF_ONE_DIR)/$$side/$$name.log 2>&1 \
 	    || { rm -f $(HANDOFF_ONE_DIR)/$$side/$$name.tsv; tail -20 $(HANDOFF_ONE_DIR)/$$side/$$name.log; exit 1; } ) & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
-	tag=$$(case $(HANDOFF_CHECK_CORNER) in slow) echo SS;; typ) echo TT;; fast) echo FF;; esac); \
-	python3 scripts/compare_slack.py --against $(HANDOFF_ONE_DIR)/constraints --timing $(HANDOFF_ONE_DIR)/handoff \
-	  --modes $(HANDOFF_CHECK_MODE) --corners $$tag
 
 # Picture of the routed design
 image_final: $(FINAL_DIR)/pmi_engine.png

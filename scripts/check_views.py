@@ -150,7 +150,7 @@ def main():
     parser.add_argument("--views", type=pathlib.Path, default=pathlib.Path("views"))
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
     parser.add_argument("--flow", type=pathlib.Path, default=pathlib.Path("flow"))
-    parser.add_argument("--libraries", nargs="+", default=["slow", "fast", "shift_slow", "shift_fast"],
+    parser.add_argument("--libraries", nargs="+", default=["slow", "typ", "fast", "shift_slow", "shift_typ", "shift_fast"],
                         help="the Liberty views, as the part of the name after the top's")
     parser.add_argument("--sdcs", nargs="+", default=[f"{mode}_{corner}" for mode in ("func", "shift")
                                                       for corner in ("slow", "typ", "fast")])

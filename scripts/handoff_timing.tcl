@@ -8,12 +8,9 @@ source [file dirname [info script]]/handoff_libs.tcl
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set tag [dict get {slow SS typ TT fast FF} $corner]
 
 # Cells
-foreach lib [handoff_libraries $tag $handoff/lib] {
-  read_checked read_liberty $lib
-}
+read_corner_libraries $corner $handoff/lib
 
 # Netlist, parasitics and constraints
 read_checked read_verilog $::env(NETLIST)

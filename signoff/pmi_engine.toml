@@ -103,12 +103,20 @@ committed = "views/pmi_engine_slow.lib"
 built = "build/handoff/pmi_engine_slow.lib"
 
 [[rebuilt]]
+committed = "views/pmi_engine_typ.lib"
+built = "build/handoff/pmi_engine_typ.lib"
+
+[[rebuilt]]
 committed = "views/pmi_engine_fast.lib"
 built = "build/handoff/pmi_engine_fast.lib"
 
 [[rebuilt]]
 committed = "views/pmi_engine_shift_slow.lib"
 built = "build/handoff/pmi_engine_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift_typ.lib"
+built = "build/handoff/pmi_engine_shift_typ.lib"
 
 [[rebuilt]]
 committed = "views/pmi_engine_shift_fast.lib"
@@ -180,4 +188,13 @@ command = "make check_handoff_sdc HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=s
 says = "FAIL hand-off timing against constraints"
 needs = ["build/final/pmi_engine.v", "build/handoff/work/pmi_engine.spef",
          "build/handoff/pmi_engine_func_slow.sdc", "build/handoff/pmi_engine_func_fast.sdc",
+         "build/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]
+
+[[fault]]
+name = "moved_arc"
+build = "python3 tests/faults/move_arc.py build/handoff/pmi_engine_slow.lib apb_paddr[0] 2"
+command = "make check_handoff_view HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=slow"
+says = "FAIL Liberty port arcs against the netlist"
+needs = ["build/final/pmi_engine.v", "build/handoff/work/pmi_engine.v", "build/handoff/work/pmi_engine.spef",
+         "build/handoff/pmi_engine_func_slow.sdc", "build/handoff/pmi_engine_slow.lib",
          "build/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]

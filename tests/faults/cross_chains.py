@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Final netlist with the first links of two scan chains swapped."""
-import os
 import re
 import sys
 from pathlib import Path
+
+from replace import replace_file
 
 STITCH_LINE = re.compile(r"^scan chain (\d+): \d+ flops, from (\S+) to (\S+)$")
 
@@ -44,10 +45,7 @@ def main():
     net_a, net_b = text[a_start:a_end], text[b_start:b_end]
     crossed = text[:a_start] + net_b + text[a_end:b_start] + net_a + text[b_end:]
 
-    # A new file and a rename, so that a copy sharing its data with the build is left alone
-    temporary = netlist.with_name(netlist.name + ".cross")
-    temporary.write_text(crossed)
-    os.replace(temporary, netlist)
+    replace_file(netlist, crossed, ".cross")
     print(f"cross_chains.py: SI of {chains[first]} and {chains[second]} swapped ({net_a}, {net_b}) in {netlist}")
 
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Hand-off SDC of one mode and corner given another corner's budget reference registers."""
-import os
 import re
 import sys
 from pathlib import Path
+
+from replace import replace_file
 
 REFERENCE = re.compile(r"^set\s+(\w+_reference)\s+\[get_pins\s+\{[^}]+\}\]$", re.M)
 
@@ -17,10 +18,7 @@ def main():
     swapped = REFERENCE.sub(lambda match: donated.get(match.group(1), match.group(0)), text)
     if swapped == text:
         sys.exit(f"swap_reference.py: {donor} names the same reference registers as {target}")
-    # A new file, so that a copy sharing its data with the build leaves the build alone
-    fresh = target.with_name(target.name + ".new")
-    fresh.write_text(swapped)
-    os.replace(fresh, target)
+    replace_file(target, swapped, ".new")
     print(f"swap_reference.py: {target} now refers to the registers of {donor}")
 
 
