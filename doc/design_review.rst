@@ -203,3 +203,11 @@ that shows it.
        session, and no one register lies within 1 ps of the mean at all
        three corners.
      - run 018 (``make check_handoff``) and the ``swapped_reference`` fault
+   * - The Liberty views are written from OpenSTA's timing of the routed
+       netlist at every table point, each arc set so that a top reading it
+       with the hand-off SDC gets the netlist's slack.
+     - The layout tool's timing model read state-dependent cells faster than
+       OpenSTA and could not carry the bounds that ignore clock latency: 224
+       of 5,660 figures over 1 ps, up to 61 ps optimistic.
+     - run 021 (16,986 figures within 1 ps), the ``moved_arc`` fault and the
+       release 1.3 run

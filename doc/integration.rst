@@ -272,8 +272,9 @@ Where the SDC bounds a path with ``set_max_delay -ignore_clock_latency`` (the
 resets into both clocks in functional mode, and every crossing between the
 clocks, such as ``core_rst_n`` into ``apb_clk`` registers in scan shift), the
 netlist's slack leaves the clock latency out, and so does the arc: it holds
-the data delay and the check without the capture clock's latency, and a
-clock-to-output arc to an output of the other clock holds no launch latency.
+the data delay and the check without the capture clock's latency. No output
+is launched by the other clock's registers, so every clock-to-output arc holds
+its launch latency.
 Keep these lines of the mode's hand-off SDC beside the view, as they stand:
 
 * the ``set_max_delay -ignore_clock_latency`` lines from ``core_rst_n`` and

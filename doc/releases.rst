@@ -1,6 +1,57 @@
 Release notes
 =============
 
+1.3
+---
+
+RELEASE_LINE
+
+This is a change of the hand-off views of release 1.2 (commit 26870b9, which
+still builds its final DEF as it did: the 1.3 run's DEF is byte-identical to
+run 019's). The RTL (commit 1d6ed9c), the layout, the outline, the pins, the
+macros, the scan chains and every target stay as they were, and the record of
+run 019 stands.
+
+* The Liberty views come from OpenSTA's timing of the routed netlist with the
+  mode's hand-off SDC at each corner (``scripts/liberty_arcs.tcl``), in place
+  of the layout tool's timing model. Each arc is written so that a top that
+  reads the view with the hand-off SDC gets the netlist's slack
+  (``scripts/write_liberty.py``), the ``set_max_delay -ignore_clock_latency``
+  bounds of the resets and crossings included. The integration notes say
+  which SDC lines stay beside the views.
+* Views of both modes at SS, TT and FF (six, two of them new) are committed
+  and rebuilt by sign-off; the LEF, pin file and SDCs are unchanged.
+* ``make check_handoff`` compares the views with the netlist at SS, TT and FF,
+  at the SDC's slews and loads and at a slew and load between the tables'
+  indices, and reads every endpoint of an input. The ``moved_arc`` fault shows
+  it failing on a view with one table moved by 2 ps.
+
+============  =========================  =========================
+Mode, corner  1.2 views: over 1 ps,      1.3 views: over 1 ps,    
+              worst gap (ps)             worst gap (ps)           
+============  =========================  =========================
+func SS       54, +61.01 / 54, +62.12    0, +0.62 / 0, -0.42
+func TT       no view                    0, +0.51 / 0, +0.26
+func FF       53, +35.76 / 53, +38.57    0, +0.40 / 0, +0.21
+shift SS      61, +58.59 / 58, +59.52    0, +0.54 / 0, +0.26
+shift TT      no view                    0, +0.50 / 0, +0.26
+shift FF      58, +34.56 / 58, +37.35    0, +0.36 / 0, +0.21
+============  =========================  =========================
+
+Each cell gives the figures over 1 ps and the worst gap at the SDC's slews and
+loads, then at 30 ps and 8 fF, of 1,413 figures in functional mode and 1,418
+in scan shift (run 021, the same netlist figures for both). A positive gap is
+an optimistic view; the 1.2 views' worst is ``core_rst_n`` into ``apb_clk``
+registers. Run 019's check, which read fewer endpoints, had counted 224 of
+5,660 over 1 ps for the 1.2 views.
+
+Open in this release, besides those of 1.0 that still stand:
+
+* 5,813 of the 16,986 port figures of the views are optimistic by 0.01 ps or
+  more, up to +0.62 ps, within the 1 ps bound (run 021).
+* The stream inputs keep 541 hold buffers, against fewer than 539 (run 017).
+* The DRC deck has checked 206 of the die's 340 windows of this layout.
+
 1.2
 ---
 

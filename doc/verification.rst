@@ -615,4 +615,8 @@ cut at its first and at its second flop (run 013). The view check failed on
 views without one of the six SDCs and with a shift-mode Liberty pin renamed,
 the Liberty port-arc comparison fails on the release layout itself and passed
 on a netlist figure set compared with itself, and the DRC window count failed
-on two cuts of one window (run 018).
+on two cuts of one window (run 018). The Liberty writer stopped on an arc that
+its probe top did not time (``core_rst_n`` against ``apb_clk``, while the
+probe read one path an endpoint) and on a table with one point of four (a
+trial grid whose first reading was dropped later), and the port-arc
+comparison failed on the moved arc above (run 021).

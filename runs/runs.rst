@@ -227,3 +227,13 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 17,885 (55.5%)
+   * - 021_liberty_from_netlist, Liberty views from OpenSTA on the 1.2 layout
+     - d75210a
+     - hand-off views and ``make check_handoff`` (PASS): Liberty port arcs
+       16,986 figures, 0 over 1 ps, 5,813 optimistic up to +0.62 ps
+     - +32.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 17,885 (55.5%)
