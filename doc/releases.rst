@@ -4,7 +4,12 @@ Release notes
 1.3
 ---
 
-RELEASE_LINE
+Released on 2026-12-25 from commit d75210a, by the release run (run 022): a
+fresh clone built from an empty folder with ``make signoff
+SIGNOFF_FLAGS=--release``. It passed the whole sign-off at the release bars
+(SIGNOFF PASS, 31 checks, faults 6 of 6, record 19 of 19 against run 019,
+rebuilt 14 of 14) and every project check, ``make check_handoff`` included,
+so ``make signoff`` exited 0.
 
 This is a change of the hand-off views of release 1.2 (commit 26870b9, which
 still builds its final DEF as it did: the 1.3 run's DEF is byte-identical to

@@ -600,7 +600,8 @@ run in progress.
 
 The release runs of 1.0 and 1.1 (runs 010 and 016) planted the first four
 and caught each one (``faults``, 4 of 4 items in 35 s), and the release run of
-1.2 (run 020) all five (5 of 5 in 133 s). A whole run without
+1.2 (run 020) all five (5 of 5 in 133 s), and that of 1.3 (run 022) all six
+(6 of 6 in 525 s). A whole run without
 ``--release`` plants only the lost reset, the swapped reference and, from
 release 1.3, the moved arc.
 

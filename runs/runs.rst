@@ -237,3 +237,13 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 17,885 (55.5%)
+   * - 022_release_1_3
+     - d75210a
+     - release run from a fresh clone (PASS at the release bars, faults 6 of
+       6); every project check passed, ``make signoff`` exit 0
+     - +32.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 17,885 (55.5%)
