@@ -26,6 +26,8 @@ run 019 stands.
   which SDC lines stay beside the views.
 * Views of both modes at SS, TT and FF (six, two of them new) are committed
   and rebuilt by sign-off; the LEF, pin file and SDCs are unchanged.
+  The views' area is now the die outline (33,258 um2), and they carry no
+  pulse-width check, which the 1.2 views did.
 * ``make check_handoff`` compares the views with the netlist at SS, TT and FF,
   at the SDC's slews and loads and at a slew and load between the tables'
   indices, and reads every endpoint of an input. The ``moved_arc`` fault shows
