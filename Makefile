@@ -3,7 +3,20 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 NUM_THREADS ?= 8
+
+# Speed grade in MHz, each with its own sign-off configuration and build folder
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
+NAME := pmi_engine
 BUILD ?= build
+DESIGN := design.json
+else
+NAME := pmi_engine_$(GRADE)
+BUILD ?= build/$(GRADE)
+DESIGN := $(BUILD)/design.json
+endif
+CONFIG := signoff/$(NAME).toml
+export PMI_GRADE := $(GRADE)
 
 -include tools/tools.mk
 -include flow/flow.mk
@@ -11,22 +24,31 @@ BUILD ?= build
 -include tools/sim.mk
 -include model/model.mk
 
-.PHONY: all bench ci signoff own_checks
+.PHONY: all bench ci signoff own_checks design
+
+# The grade's design description: design.json with the grade's core_clk period
+design: $(DESIGN)
+
+$(BUILD)/design.json: design.json scripts/grade_design.py constraints/pmi_engine_func.sdc
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py --grade $(GRADE) design.json $@
 
 all: place
 
 # Testbench, design description and lock, as sign-off runs them
-bench:
-	signoff run signoff/pmi_engine.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+bench: $(DESIGN)
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # Model tests, the flow through placement with its floorplan check, equivalence, the early
 # sign-off run, and sign-off's function checks with the outline goals on the placed layout
-# (the early run judges no goals)
+# (the early run judges no goals); then the 1.2 GHz grade through placement, its floorplan
+# check and its early run
 ci:
 	python3 -m pytest -q model/test_model.py
 	$(MAKE) place check_floorplan equivalence early
-	signoff run signoff/pmi_engine.toml --only lock,design,bench,coverage,mutants,placement,goals \
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,placement,goals \
 	  -D layout_def=$(PLACE_DEF) --out $(BUILD)/signoff/ci
+	$(MAKE) GRADE=1200 place check_floorplan early
 
 # Layout from RTL to the ECO's GDS, the hand-off views and the picture, then the whole sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
@@ -34,13 +56,13 @@ ci:
 # side by side on every core
 SIGNOFF_FLAGS ?=
 HANDOFF_JOBS ?= $(shell nproc)
-signoff:
+signoff: $(DESIGN)
 	$(MAKE) $(FINAL_GDS)
 	$(MAKE) -j6 handoff_sdcs
 	$(MAKE) -j$(HANDOFF_JOBS) handoff_views
 	$(MAKE) signoff_layout
 	status=0; \
-	signoff run signoff/pmi_engine.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmi_engine || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(NAME) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status
 
@@ -55,7 +77,7 @@ own_checks: check_floorplan
 
 # Stall, broadcast and covariance paths on sign-off's parasitics, one corner a session; fails where an
 # exception reaches them
-SIGNOFF_DIR := $(BUILD)/signoff/pmi_engine
+SIGNOFF_DIR := $(BUILD)/signoff/$(NAME)
 PATH_DIR := $(BUILD)/paths
 .PHONY: path_report timing_excerpt turnaround
 path_report: $(FLOW_SEQ)

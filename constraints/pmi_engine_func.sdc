@@ -1,6 +1,35 @@
 # pmi_engine, functional mode (ps, fF)
 
-set core_period 889
+# Speed grade
+# The grade in MHz (PMI_GRADE, a variable of the sign-off mode or of the environment, 1125 where neither is set)
+# sets the core_clk period and the stream switch's budgets, which keep their share of the cycle.
+if {[info exists ::PMI_GRADE]} {
+  set grade $::PMI_GRADE
+} elseif {[info exists ::env(PMI_GRADE)]} {
+  set grade $::env(PMI_GRADE)
+} else {
+  set grade 1125
+}
+switch $grade {
+  1125 {
+    set core_period 889
+    set ingress_budget 400
+    set hold_budget 444
+    set egress_ready_budget 400
+    set egress_budget 356
+  }
+  1200 {
+    set core_period 833
+    set ingress_budget 375
+    set hold_budget 416.5
+    set egress_ready_budget 375
+    set egress_budget 333.2
+  }
+  default {
+    error "speed grade '$grade' is neither 1125 nor 1200"
+  }
+}
+
 set apb_period 5000
 
 # core_clk
@@ -40,19 +69,19 @@ set core_edge [at_mean_arrival core_clk]
 set apb_edge [at_mean_arrival apb_clk]
 
 # Stream ingress
-set_input_delay {*}$core_edge -max 400 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_edge -max $ingress_budget [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
 set_input_delay {*}$core_edge -min 0 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
-set_output_delay {*}$core_edge -max 400 [get_ports s_axis_tready]
+set_output_delay {*}$core_edge -max $ingress_budget [get_ports s_axis_tready]
 set_output_delay {*}$core_edge -min 0 [get_ports s_axis_tready]
 
 # Hold from the stream switch
-set_input_delay {*}$core_edge -max 444 [get_ports hold_in]
+set_input_delay {*}$core_edge -max $hold_budget [get_ports hold_in]
 set_input_delay {*}$core_edge -min 0 [get_ports hold_in]
 
 # Stream egress
-set_input_delay {*}$core_edge -max 400 [get_ports m_axis_tready]
+set_input_delay {*}$core_edge -max $egress_ready_budget [get_ports m_axis_tready]
 set_input_delay {*}$core_edge -min 0 [get_ports m_axis_tready]
-set_output_delay {*}$core_edge -max 356 [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$core_edge -max $egress_budget [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
 set_output_delay {*}$core_edge -min 0 [get_ports {m_axis_tdata[*] m_axis_tlast m_axis_tvalid}]
 
 # APB

@@ -84,8 +84,8 @@ $(PLACE_DIR)/pmi_engine.png: $(PLACE_DB)
 	@test -s $@ && test $$(stat -c %s $@) -lt 300000 || { echo "picture missing or over 300 KB" >&2; exit 1; }
 
 # Constraints and taps on the placed design, by the sign-off command
-early: $(PLACE_DB)
-	signoff run signoff/pmi_engine.toml --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+early: $(PLACE_DB) $(DESIGN)
+	signoff run $(CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
 
 # Clock tree, routing and final views
 CTS_DIR := $(BUILD)/cts
@@ -319,18 +319,18 @@ $(HANDOFF_DIR)/pmi_engine.lef: $(HANDOFF_WORK)/views.sha
 	@grep '^clock pin slew' $(HANDOFF_WORK)/clocks_typ.log
 
 # Committed copies of the views, and their check against the pin plan and the netlist's ports
-VIEWS_DIR ?= views
+VIEWS_DIR ?= $(if $(filter 1125,$(GRADE)),views,views/$(GRADE))
 
 views: handoff_views
-	@mkdir -p views
-	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/
 
 check_views:
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --netlist $(FINAL_DIR)/pmi_engine.v --flow flow
 
 # The whole hand-off, after the sign-off run: the views, the GDS, and the netlist and parasitics that
 # sign-off timed, each corner's SPEF under the views' corner name
-SIGNOFF_RUN ?= $(BUILD)/signoff/pmi_engine
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(NAME)
 
 handoff: handoff_views $(HANDOFF_SEQ)
 	python3 scripts/collect_handoff.py --signoff $(SIGNOFF_RUN) --def $(FINAL_DEF) --gds $(FINAL_GDS) --spef $(HANDOFF_SPEF) \

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Placed layout with u_eig1's memory turned half round (S, R180) from its planned N
 set -euo pipefail
-layout=build/place/3_place.def
+layout=${1:-build/place/3_place.def}
 
 # sed -i writes a new file, so a copy that shares its data with the build is left alone
 sed -i -E 's/^(\s*- u_eig1\.u_macro fakeram_256x64 \+ FIXED \( -?[0-9]+ -?[0-9]+ \)) N ;$/\1 S ;/' $layout
