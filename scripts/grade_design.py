@@ -10,10 +10,15 @@ import sys
 
 def grade_period_ns(sdc, grade):
     found = {}
+    current = None
     for line in sdc.read_text().splitlines():
-        match = re.fullmatch(r"\s*(\d+)\s+\{core_period\s+([0-9.]+)\s.*\}\s*", line)
+        match = re.fullmatch(r"\s*(\d+)\s*\{\s*", line)
         if match:
-            found[match.group(1)] = float(match.group(2)) / 1000
+            current = match.group(1)
+            continue
+        match = re.fullmatch(r"\s*set\s+core_period\s+([0-9.]+)\s*", line)
+        if match and current:
+            found[current] = float(match.group(1)) / 1000
     if grade not in found:
         sys.exit(f"grade_design.py: {sdc} has no core_period for grade {grade} (grades: {', '.join(sorted(found)) or 'none'})")
     return found[grade]
