@@ -200,7 +200,7 @@ LIBERTY_SESSIONS := apb_clk core_clk other
 LIBERTY_STEP := 100
 LIBERTY_LOADS := 0 1 2 3 4 5 6
 LIBERTY_ARCS = $(foreach session,$(LIBERTY_SESSIONS),$(foreach load,$(LIBERTY_LOADS),$(LIBERTY_DIR)/arcs_$(1)-$(2)-$(session)-$(load).tsv))
-LIBERTY_WRITE = --arcs $(call LIBERTY_ARCS,$(1),$(2)) --mode $(1) --corner-lib $(HANDOFF_DIR)/lib/asap7sc7p5t_SEQ_LVT_$(call CORNER_TAG,$(2))_nldm_220123.lib \
+LIBERTY_WRITE = --arcs $(call LIBERTY_ARCS,$(1),$(2)) --widths $(LIBERTY_DIR)/widths_$(1)-$(2).tsv --mode $(1) --corner-lib $(HANDOFF_DIR)/lib/asap7sc7p5t_SEQ_LVT_$(call CORNER_TAG,$(2))_nldm_220123.lib \
   --lef $(HANDOFF_DIR)/pmi_engine.lef --netlist $(HANDOFF_NETLIST)
 CORNER_TAG = $(if $(filter slow,$(1)),SS,$(if $(filter typ,$(1)),TT,FF))
 VIEW_NAME = $(if $(filter func,$(1)),pmi_engine_$(2),pmi_engine_$(1)_$(2))
@@ -282,10 +282,25 @@ $(LIBERTY_DIR)/arcs_%.tsv: $(LIBERTY_DIR)/arcs_%.sha
 	  $(STA_ONE) scripts/liberty_arcs.tcl > $(LIBERTY_DIR)/arcs_$*.log 2>&1 || { tail -20 $(LIBERTY_DIR)/arcs_$*.log; exit 1; }
 	mv $@.part $@
 
+# The clock pins' pulse-width slack at the drivers' slews and over the tables' slews, one edge at a time (stem MODE-CORNER)
+$(LIBERTY_DIR)/widths_%.sha: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_SEQ) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_DIR)/drive_$(mode)_$(corner).slews)) FORCE
+	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/liberty_widths.tcl scripts/pulse_width.tcl scripts/handoff_libs.tcl \
+	  $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_DIR)/pmi_engine_$(subst -,_,$*).sdc $(HANDOFF_SEQ) $(LIBERTY_DIR)/drive_$(subst -,_,$*).slews
+
+$(LIBERTY_DIR)/widths_%.tsv: $(LIBERTY_DIR)/widths_%.sha
+	@echo "Liberty pulse widths, $*"
+	FLOW_DIR=$(CURDIR)/flow LIB_DIR=$(CURDIR)/$(HANDOFF_DIR)/lib NETLIST=$(CURDIR)/$(HANDOFF_NETLIST) SPEF=$(CURDIR)/$(HANDOFF_SPEF) \
+	  SDC=$(CURDIR)/$(HANDOFF_DIR)/pmi_engine_$(subst -,_,$*).sdc SLEWS=$(CURDIR)/$(LIBERTY_DIR)/drive_$(subst -,_,$*).slews \
+	  CORNER=$(lastword $(subst -, ,$*)) OUT=$(CURDIR)/$@.part \
+	  $(STA_ONE) scripts/liberty_widths.tcl > $(LIBERTY_DIR)/widths_$*.log 2>&1 || { tail -20 $(LIBERTY_DIR)/widths_$*.log; exit 1; }
+	mv $@.part $@
+
 define LIBERTY_VIEW
-$(LIBERTY_DIR)/view_$(1)-$(2).sha: $(call LIBERTY_ARCS,$(1),$(2)) $(HANDOFF_DIR)/pmi_engine.lef FORCE
+$(LIBERTY_DIR)/view_$(1)-$(2).sha: $(call LIBERTY_ARCS,$(1),$(2)) $(LIBERTY_DIR)/widths_$(1)-$(2).tsv $(HANDOFF_DIR)/pmi_engine.lef FORCE
 	@scripts/stamp.sh $$@ -- flow/settings.tcl scripts/write_liberty.py scripts/liberty_probe.tcl scripts/handoff_libs.tcl \
-	  $(call LIBERTY_ARCS,$(1),$(2)) $(HANDOFF_DIR)/pmi_engine.lef $(HANDOFF_NETLIST) $(HANDOFF_DIR)/pmi_engine_$(1)_$(2).sdc
+	  $(call LIBERTY_ARCS,$(1),$(2)) $(LIBERTY_DIR)/widths_$(1)-$(2).tsv $(HANDOFF_DIR)/pmi_engine.lef $(HANDOFF_NETLIST) \
+	  $(HANDOFF_DIR)/pmi_engine_$(1)_$(2).sdc
 
 $(HANDOFF_DIR)/$(call VIEW_NAME,$(1),$(2)).lib: $(LIBERTY_DIR)/view_$(1)-$(2).sha
 	@echo "Liberty view, $(1) at $(2)"
@@ -304,7 +319,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_DIR)/view_$(mode)-$(corner).sha \
   $(foreach session,$(LIBERTY_SESSIONS),$(foreach load,$(LIBERTY_LOADS),$(LIBERTY_DIR)/arcs_$(mode)-$(corner)-$(session)-$(load).sha \
   $(LIBERTY_DIR)/arcs_$(mode)-$(corner)-$(session)-$(load).tsv)) $(LIBERTY_DIR)/drive_$(mode)_$(corner).sha \
-  $(LIBERTY_DIR)/drive_$(mode)_$(corner).slews))
+  $(LIBERTY_DIR)/drive_$(mode)_$(corner).slews $(LIBERTY_DIR)/widths_$(mode)-$(corner).sha $(LIBERTY_DIR)/widths_$(mode)-$(corner).tsv))
 
 # LEF abstract and north pins, in one session, and the clock pins' slew at TT
 $(HANDOFF_WORK)/views.sha: $(FINAL_GDS) $(FLOW_SEQ) FORCE
@@ -360,21 +375,23 @@ check_handoff: handoff
 	python3 scripts/compare_slack.py --signoff $(SIGNOFF_RUN) --report --timing $(HANDOFF_TIMING_DIR) \
 	  > $(HANDOFF_TIMING_DIR)/compare_slack.txt || status=1; cat $(HANDOFF_TIMING_DIR)/compare_slack.txt; \
 	python3 scripts/compare_ports.py --timing $(HANDOFF_TIMING_DIR) > $(HANDOFF_TIMING_DIR)/compare_ports.txt || status=1; \
-	  grep -E '^(worst|table|FAIL|PASS)' $(HANDOFF_TIMING_DIR)/compare_ports.txt; exit $$status
+	  grep -E '^(worst|table|width|FAIL|PASS)' $(HANDOFF_TIMING_DIR)/compare_ports.txt; exit $$status
 
 # Port sessions side by side (HANDOFF_PORT_RUNS of MODE:CORNER:VIEW:POINT into HANDOFF_PORT_DIR); the input slews
 # come from the folder's MODE_CORNER.slews, and NETLIST and SPEF from HANDOFF_PORT_NETLIST and HANDOFF_PORT_SPEF
-# where they are set
+# where they are set. HANDOFF_PORT_JOBS caps the sessions that run at once (all of them unless set).
+HANDOFF_PORT_JOBS ?= $(words $(HANDOFF_PORT_RUNS))
 .PHONY: handoff_port_runs
 handoff_port_runs:
-	for run in $(HANDOFF_PORT_RUNS); do IFS=: read mode corner view point <<< "$$run"; \
+	status=0; running=0; for run in $(HANDOFF_PORT_RUNS); do IFS=: read mode corner view point <<< "$$run"; \
 	  name=ports_$${mode}_$${corner}_$${view}_$$point; echo "hand-off port timing, $$mode at $$corner, $$view, $$point"; \
 	  ( FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) MODE=$$mode CORNER=$$corner VIEW=$$view POINT=$$point \
 	      $(if $(HANDOFF_PORT_NETLIST),NETLIST=$(HANDOFF_PORT_NETLIST)) $(if $(HANDOFF_PORT_SPEF),SPEF=$(HANDOFF_PORT_SPEF)) \
 	      SLEWS=$(HANDOFF_PORT_DIR)/$${mode}_$$corner.slews OUT=$(HANDOFF_PORT_DIR)/$$name.tsv \
 	      $(STA_ONE) scripts/handoff_ports.tcl > $(HANDOFF_PORT_DIR)/$$name.log 2>&1 \
-	    || { rm -f $(HANDOFF_PORT_DIR)/$$name.tsv; tail -20 $(HANDOFF_PORT_DIR)/$$name.log; exit 1; } ) & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	    || { rm -f $(HANDOFF_PORT_DIR)/$$name.tsv; tail -20 $(HANDOFF_PORT_DIR)/$$name.log; exit 1; } ) & running=$$((running + 1)); \
+	  if [ $$running -ge $(HANDOFF_PORT_JOBS) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	done; while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; exit $$status
 
 # The hand-off SDC of one mode at one corner against the mode's own constraints, both timed on the final
 # netlist (without its tap cells, which have no timing view) and the hand-off parasitics in one-corner sessions,

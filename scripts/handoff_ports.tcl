@@ -8,6 +8,7 @@
 # between the views' table indices, so that their interpolation is judged too.
 source $::env(FLOW_DIR)/settings.tcl
 source [file dirname [info script]]/handoff_libs.tcl
+source [file dirname [info script]]/pulse_width.tcl
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -94,6 +95,18 @@ foreach port_object [get_ports *] {
         puts $out [format "%s\t%s\t%s\t%s\t%s\t%.6f" $check $direction $port $edge $clock [expr {$slack * 1e9}]]
         incr found
       }
+    }
+  }
+}
+
+# Pulse-width slack of each clock and sense, at the registers of the netlist or at the clock pin of the view
+foreach clock [get_clocks *] {
+  set clock [get_full_name $clock]
+  foreach port [lmap source [get_property [get_clocks $clock] sources] { get_full_name $source }] {
+    set pins [expr {$view eq "netlist" ? [all_registers -clock [get_clocks $clock] -clock_pins] : [get_pins u_block/$port]}]
+    foreach {sense figures} [pulse_width_slacks $pins $clock] {
+      puts $out [format "width\tclock\t%s\t%s\t%s\t%.6f" $port $sense $clock [expr {[lindex $figures 0] * 1e-3}]]
+      incr found
     }
   }
 }

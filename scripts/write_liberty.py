@@ -99,6 +99,45 @@ def read_probe(path):
     return found
 
 
+def read_widths(path, slews):
+    """{(clock, sense): (high rows of the 2D table)} from scripts/liberty_widths.tcl: the width that the clock port
+    must have, indexed by the closing edge's slew and then the opening edge's."""
+    if not path.is_file():
+        raise Unreadable(f"{path} is missing")
+    required = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        try:
+            if fields[0] == "grid" and fields[1] == "slews":
+                if [float(value) for value in fields[2:]] != slews:
+                    raise Unreadable(f"{path}:{number}: another grid of slews than the arcs'")
+            elif fields[0] == "width" and len(fields) == 8 and fields[3] in ("high", "low"):
+                clock, port, sense, point = fields[1:5]
+                if point != "driver":
+                    edge, index = point.split(":")
+                    point = (edge, int(index))
+                required[(clock, sense, point)] = float(fields[6]) - float(fields[5])
+            else:
+                raise ValueError(fields[0])
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: {line}")
+    tables = {}
+    n = len(slews)
+    for clock, sense in sorted({(key[0], key[1]) for key in required}):
+        opening, closing = ("rise", "fall") if sense == "high" else ("fall", "rise")
+        points = [(clock, sense, (edge, index)) for edge in ("rise", "fall") for index in range(n)] + [(clock, sense, "driver")]
+        missing = [point for point in points if point not in required]
+        if missing:
+            raise Unreadable(f"{path}: no pulse width of {clock} {sense} at {len(missing)} of {len(points)} points")
+        # Each edge's latency follows its own port edge's slew, so the two sweeps add
+        driver = required[(clock, sense, "driver")]
+        tables[(clock, sense)] = [[required[(clock, sense, (closing, closed))] + required[(clock, sense, (opening, opened))] - driver
+                                   for opened in range(n)] for closed in range(n)]
+    if not tables:
+        raise Unreadable(f"{path} gives no pulse width")
+    return tables
+
+
 def corner_header(path):
     """Nominal conditions and supply of the corner, from one of the kit's libraries."""
     text = path.read_text() if path.suffix != ".gz" else __import__("gzip").open(path, "rt").read()
@@ -205,6 +244,12 @@ def write(args, grid, clocks, arcs, value_of):
              "  lu_table_template (clock_template) {",
              "    variable_1 : input_net_transition;",
              f'    index_1 ("{slews}");',
+             "  }",
+             "  lu_table_template (width_template) {",
+             "    variable_1 : constrained_pin_transition;",
+             "    variable_2 : related_pin_transition;",
+             f'    index_1 ("{slews}");',
+             f'    index_2 ("{slews}");',
              "  }"]
 
     # Ports and buses
@@ -315,6 +360,14 @@ def write(args, grid, clocks, arcs, value_of):
             body += [f"{indent}  timing () {{", f'{indent}    related_pin : "{port}";', f"{indent}    timing_type : minimum_period;",
                      f"{indent}    rise_constraint (scalar) {{", f'{indent}      values ("{number(period)}");', f"{indent}    }}",
                      f"{indent}  }}"]
+            # The port's minimum pulse width, high (rise_constraint) and low, by the closing and the opening edge's slew
+            body += [f"{indent}  timing () {{", f'{indent}    related_pin : "{port}";', f"{indent}    timing_type : min_pulse_width;"]
+            for kind, sense in (("rise_constraint", "high"), ("fall_constraint", "low")):
+                if (clock, sense) not in args.width_tables:
+                    raise Unreadable(f"no pulse width of {clock} {sense}")
+                body += [f"{indent}    {kind} (width_template) {{", f"{indent}      {table(args.width_tables[(clock, sense)])}",
+                         f"{indent}    }}"]
+            body.append(f"{indent}  }}")
         elif direction == "input":
             body += [f"{indent}  direction : input;", f"{indent}  capacitance : {number(arcs['cap'][port])};",
                      f"{indent}  max_transition : {number(grid['slews'][-1])};"]
@@ -354,6 +407,8 @@ def main():
     parser.add_argument("--corner-lib", type=pathlib.Path, required=True, help="one of the kit's libraries of the corner")
     parser.add_argument("--lef", type=pathlib.Path, required=True, help="the block's abstract, for its area")
     parser.add_argument("--netlist", type=pathlib.Path, required=True, help="the routed netlist, for its ports")
+    parser.add_argument("--widths", type=pathlib.Path, required=True,
+                        help="the clock pins' pulse-width slack from scripts/liberty_widths.tcl")
     parser.add_argument("--value", type=float, default=0.0, help="probe: the value of every table")
     parser.add_argument("--probe", type=pathlib.Path, nargs=2, help="view: the top's slacks for the probes at 0 and at --step")
     parser.add_argument("--step", type=float, default=100.0)
@@ -361,6 +416,7 @@ def main():
     args = parser.parse_args()
     try:
         grid, clocks, arcs = read_arcs(args.arcs)
+        args.width_tables = read_widths(args.widths, grid["slews"])
         args.ports = []
         for match in re.finditer(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\\?\S+)\s*;", args.netlist.read_text(), re.M):
             name = match.group(5)
