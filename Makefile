@@ -52,7 +52,7 @@ ci:
 
 # Layout from RTL to the ECO's GDS, the hand-off views and the picture, then the whole sign-off
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# The hand-off's timing sessions (six SDCs, then the Liberty views' 126 arc sessions of one thread each) run
+# The hand-off's timing sessions (six SDCs, then the Liberty views' 162 arc and 6 pulse-width sessions of one thread each) run
 # side by side on every core
 SIGNOFF_FLAGS ?=
 HANDOFF_JOBS ?= $(shell nproc)

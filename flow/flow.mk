@@ -198,7 +198,9 @@ HANDOFF_NETLIST := $(HANDOFF_WORK)/pmi_engine.v
 LIBERTY_DIR := $(HANDOFF_WORK)/liberty
 LIBERTY_SESSIONS := apb_clk core_clk other
 LIBERTY_STEP := 100
-LIBERTY_LOADS := 0 1 2 3 4 5 6
+# One arc session for each load index of scripts/liberty_grid.tcl
+LIBERTY_LOAD_COUNT := $(words $(shell sed -n 's/^set loads {\(.*\)}$$/\1/p' scripts/liberty_grid.tcl))
+LIBERTY_LOADS := $(shell seq 0 $$(($(LIBERTY_LOAD_COUNT) - 1)))
 LIBERTY_ARCS = $(foreach session,$(LIBERTY_SESSIONS),$(foreach load,$(LIBERTY_LOADS),$(LIBERTY_DIR)/arcs_$(1)-$(2)-$(session)-$(load).tsv))
 LIBERTY_WRITE = --arcs $(call LIBERTY_ARCS,$(1),$(2)) --widths $(LIBERTY_DIR)/widths_$(1)-$(2).tsv --mode $(1) --corner-lib $(HANDOFF_DIR)/lib/asap7sc7p5t_SEQ_LVT_$(call CORNER_TAG,$(2))_nldm_220123.lib \
   --lef $(HANDOFF_DIR)/pmi_engine.lef --netlist $(HANDOFF_NETLIST)
@@ -269,7 +271,7 @@ $(LIBERTY_DIR)/drive_%.slews: $(LIBERTY_DIR)/drive_%.sha
 
 $(LIBERTY_DIR)/arcs_%.sha: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_SEQ) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_DIR)/drive_$(mode)_$(corner).slews)) FORCE
-	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/liberty_arcs.tcl scripts/handoff_libs.tcl $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
+	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/liberty_arcs.tcl scripts/liberty_grid.tcl scripts/handoff_libs.tcl $(HANDOFF_NETLIST) $(HANDOFF_SPEF) \
 	  $(HANDOFF_DIR)/pmi_engine_$(word 1,$(subst -, ,$*))_$(word 2,$(subst -, ,$*)).sdc $(HANDOFF_SEQ) \
 	  $(LIBERTY_DIR)/drive_$(word 1,$(subst -, ,$*))_$(word 2,$(subst -, ,$*)).slews
 
@@ -285,7 +287,7 @@ $(LIBERTY_DIR)/arcs_%.tsv: $(LIBERTY_DIR)/arcs_%.sha
 # The clock pins' pulse-width slack at the drivers' slews and over the tables' slews, one edge at a time (stem MODE-CORNER)
 $(LIBERTY_DIR)/widths_%.sha: $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_SDCS) $(HANDOFF_SEQ) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(LIBERTY_DIR)/drive_$(mode)_$(corner).slews)) FORCE
-	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/liberty_widths.tcl scripts/pulse_width.tcl scripts/handoff_libs.tcl \
+	@scripts/stamp.sh $@ -- flow/settings.tcl scripts/liberty_widths.tcl scripts/liberty_grid.tcl scripts/pulse_width.tcl scripts/handoff_libs.tcl \
 	  $(HANDOFF_NETLIST) $(HANDOFF_SPEF) $(HANDOFF_DIR)/pmi_engine_$(subst -,_,$*).sdc $(HANDOFF_SEQ) $(LIBERTY_DIR)/drive_$(subst -,_,$*).slews
 
 $(LIBERTY_DIR)/widths_%.tsv: $(LIBERTY_DIR)/widths_%.sha

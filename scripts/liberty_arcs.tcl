@@ -22,9 +22,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source [file dirname [info script]]/handoff_libs.tcl
 set corner $::env(CORNER)
 
-# The cells' own table indices
-set slews {5 10 20 40 80 160 320}
-set loads {0.72 1.44 2.88 5.76 11.52 23.04 46.08}
+source [file dirname [info script]]/liberty_grid.tcl
 if {[info exists ::env(LIBERTY_POINTS)]} {
   # A shorter grid for trials: the first N indices
   set slews [lrange $slews 0 $::env(LIBERTY_POINTS)-1]

@@ -10,8 +10,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source [file dirname [info script]]/handoff_libs.tcl
 source [file dirname [info script]]/pulse_width.tcl
 
-# The cells' own table indices, as in scripts/liberty_arcs.tcl
-set slews {5 10 20 40 80 160 320}
+source [file dirname [info script]]/liberty_grid.tcl
 
 read_corner_libraries $::env(CORNER) $::env(LIB_DIR)
 read_checked read_verilog $::env(NETLIST)
