@@ -200,3 +200,12 @@ says = "FAIL Liberty port arcs against the netlist"
 needs = ["build/1200/final/pmi_engine.v", "build/1200/handoff/work/pmi_engine.v", "build/1200/handoff/work/pmi_engine.spef",
          "build/1200/handoff/pmi_engine_func_slow.sdc", "build/1200/handoff/pmi_engine_slow.lib",
          "build/1200/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/1200/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]
+
+[[fault]]
+name = "moved_width"
+build = "python3 tests/faults/move_arc.py build/1200/handoff/pmi_engine_slow.lib core_clk 2 width"
+command = "make check_handoff_view GRADE=1200 HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=slow"
+says = "FAIL pulse width against the netlist"
+needs = ["build/1200/final/pmi_engine.v", "build/1200/handoff/work/pmi_engine.v", "build/1200/handoff/work/pmi_engine.spef",
+         "build/1200/handoff/pmi_engine_func_slow.sdc", "build/1200/handoff/pmi_engine_slow.lib",
+         "build/1200/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/1200/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]
