@@ -16,3 +16,20 @@ pmi_engine,setup_slack_ns,0.032124
 pmi_engine,synth_cells,55399
 pmi_engine,timed_endpoints,47148
 pmi_engine,wire_length_um,480527
+pmi_engine_1200,bench_lanes,2
+pmi_engine_1200,bench_report_cycles,56983
+pmi_engine_1200,cell_area_um2,9715.76
+pmi_engine_1200,core_area_um2,32471.3
+pmi_engine_1200,die_area_um2,33257.7
+pmi_engine_1200,die_aspect,1.19838
+pmi_engine_1200,excepted_endpoints,1698
+pmi_engine_1200,exceptions,15
+pmi_engine_1200,hold_slack_ns,0.0091
+pmi_engine_1200,max_delays_ns,15.833
+pmi_engine_1200,period_ns,0.833
+pmi_engine_1200,power_mw,77.4304
+pmi_engine_1200,report_throughput,113966
+pmi_engine_1200,setup_slack_ns,0.032489
+pmi_engine_1200,synth_cells,56058
+pmi_engine_1200,timed_endpoints,47148
+pmi_engine_1200,wire_length_um,487014
