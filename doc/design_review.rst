@@ -211,3 +211,37 @@ that shows it.
        of 5,660 figures over 1 ps, up to 61 ps optimistic.
      - run 021 (16,986 figures within 1 ps), the ``moved_arc`` fault and the
        release 1.3 run
+   * - The 1.2 GHz grade's stream budgets are 45, 50 and 40% of its 833 ps
+       cycle: 375 ps on the ingress ports and ``m_axis_tready``, 416.5 ps on
+       ``hold_in`` and 333.2 ps on the egress outputs. One functional SDC
+       holds both grades' periods and budgets in a table, picked by
+       ``PMI_GRADE``.
+     - The stream switch runs on ``core_clk``, so its budgets keep their
+       share of the cycle. 45% of 833 ps is 374.85 ps, which is rounded up so
+       that the switch gets no less than its share, and 40% is exactly
+       333.2 ps, where 333 ps would take 0.2 ps from the switch. One table
+       keeps the grades from drifting apart, and the hand-off SDCs carry only
+       the grade's values.
+     - run 023 (``sdc`` 21 of 21 at both grades); the 1.125 GHz grade's
+       netlist and final DEF rebuilt byte for byte from the same file
+   * - The 1.2 GHz grade is synthesized at its own 833 ps and laid out with
+       the 1.125 GHz grade's floorplan, settings and flow unchanged.
+     - At 889 ps the solver's squares had an internal minimum period of
+       856.9 ps. Mapped for 833 ps, synthesis uses faster adders and more
+       SLVT (13.1% of cells against 8.6%), and the first layout met setup at
+       SS by +32.5 ps and hold at FF by +9.1 ps, so no path needed a fix of
+       its own. Equivalence proves the new netlist as before.
+     - run 023 (bank reads +64.6 ps, ``hold_in`` +59.3 ps, stall +156.8 ps,
+       all single-cycle with no exception) and the release 1.4 run of the
+       grade
+   * - The Liberty views carry each clock pin's minimum pulse width, high and
+       low, over the slews of the closing and the opening edge, and their
+       slew indices add 28 and 56 ps and their load indices 4.07 and
+       8.15 fF to the cells' own.
+     - Sign-off checks pulse width at every register clock pin, and a top
+       reading the views had no such check. The port figures that were
+       optimistic lay where the SDC's drivers put the clock slews (24 to
+       49 ps), between the 20, 40 and 80 ps indices, where the register
+       clock latency bends.
+     - run 024 (``make check_handoff`` at both grades) and the
+       ``moved_width`` fault

@@ -7,6 +7,14 @@ specified in the PMI engine interface specification. This page gives what the
 integrator needs to place, clock, power, test and time the block, with figures
 from the layout of run 019, which the flow rebuilds from a clean checkout.
 
+The block comes in two speed grades, 1.125 GHz and 1.2 GHz (``core_clk`` at
+889 and 833 ps), built from the same RTL on the same outline, pins, macros and
+scan chains (``make GRADE=1200`` builds the second in ``build/1200/``). Either
+drops into the same place. The grades differ in the core clock, the stream
+budgets, which keep their share of the cycle, and the SRAM power estimates
+(the specification's speed grades). Figures of the 1.2 GHz grade come from
+run 023, and its views lie in ``views/1200/`` under the same names.
+
 The estimate buffer's register file (fakeregfile_128x64) is laid out and
 signed off against a copy of its abstract whose M4 supply stripes stop
 0.096 um from the edges, and the memory provider's macro must match that copy.
@@ -33,40 +41,47 @@ and last centre and the pitch.
 Clocks and budgets
 ------------------
 
-==============  ==========  ================================================
-Clock           Period      Relation
-==============  ==========  ================================================
-``core_clk``    889 ps      the engine; 10 ns in scan shift
-``apb_clk``     5 ns        asynchronous to ``core_clk``; 10 ns in scan shift
-==============  ==========  ================================================
+==============  ==========  ==========  ==========================================
+Clock           1.125 GHz   1.2 GHz     Relation
+==============  ==========  ==========  ==========================================
+``core_clk``    889 ps      833 ps      the engine; 10 ns in scan shift
+``apb_clk``     5 ns        5 ns        asynchronous to ``core_clk``; 10 ns in
+                                        scan shift
+==============  ==========  ==========  ==========================================
 
 Port budgets count from the mean clock arrival at the block's own registers
 (clock gates and macros left out), so the integrator balances the top's clock
-to that mean, not to the clock pin. In run 019 the means are:
+to that mean, not to the clock pin. The means are:
 
-============  ==========  ==========  ==========
-Clock         SS          TT          FF
-============  ==========  ==========  ==========
-``core_clk``  248.3 ps    181.1 ps    142.9 ps
-``apb_clk``   75.8 ps     55.6 ps     43.8 ps
-============  ==========  ==========  ==========
+==========================  ==========  ==========  ==========
+Clock, grade (run)          SS          TT          FF
+==========================  ==========  ==========  ==========
+``core_clk``, 1.125 (019)   248.3 ps    181.1 ps    142.9 ps
+``core_clk``, 1.2 (023)     248.2 ps    181.4 ps    143.2 ps
+``apb_clk``, 1.125 (019)    75.8 ps     55.6 ps     43.8 ps
+``apb_clk``, 1.2 (023)      81.4 ps     60.4 ps     47.9 ps
+==========================  ==========  ==========  ==========
 
-The core clock tree has 45.7 ps of skew, and its port registers arrive within
-23.5 ps of the mean. The worst slew at a register clock pin is 45.2 ps at TT.
+The core clock tree has 45.7 ps of skew (40.9 ps at 1.2 GHz), and its port
+registers arrive within 23.5 ps of the mean (21.8 ps). The worst slew at a
+register clock pin is 45.2 ps at TT (40.1 ps).
 The SRAMs are clocked from one level below the root buffer, through twins of
 that level's drivers, 20 to 45 ps (SS) ahead of the registers that write them,
 which covers most of their input hold.
 
-===============================  ======  ======  ===============  ==========
-Ports                            Input   Output  Clock            Load
-===============================  ======  ======  ===============  ==========
-``s_axis_*``                     400 ps  400 ps  ``core_clk``     4 fF
-``m_axis_*``                     400 ps  356 ps  ``core_clk``     4 fF
-``hold_in``                      444 ps          ``core_clk``
-``apb_p*``                       2.5 ns  2.5 ns  ``apb_clk``      10 fF
-``scan_*`` of chains 0 to 7      30%     30%     ``core_clk``     10 fF
-``scan_in[8]``, ``scan_out[8]``  30%     30%     ``apb_clk``      10 fF
-===============================  ======  ======  ===============  ==========
+===============================  ================  ================  ===============  ==========
+Ports                            Input             Output            Clock            Load
+===============================  ================  ================  ===============  ==========
+``s_axis_*``                     400 ps (375 ps)   400 ps (375 ps)   ``core_clk``     4 fF
+``m_axis_*``                     400 ps (375 ps)   356 ps (333.2)    ``core_clk``     4 fF
+``hold_in``                      444 ps (416.5)                      ``core_clk``
+``apb_p*``                       2.5 ns            2.5 ns            ``apb_clk``      10 fF
+``scan_*`` of chains 0 to 7      30%               30%               ``core_clk``     10 fF
+``scan_in[8]``, ``scan_out[8]``  30%               30%               ``apb_clk``      10 fF
+===============================  ================  ================  ===============  ==========
+
+The figures in parentheses are the 1.2 GHz grade's, 45, 50 and 40% of its
+833 ps cycle, as the stream switch's budgets are of the 1.125 GHz cycle.
 
 A budget is the delay outside the block, from the mean arrival, that the block
 allows; the minimum input delay is 0 on every port. Inputs are timed with a
@@ -81,8 +96,10 @@ the buffer feeds both the register ``hold_q`` and the egress's load enable,
 because the egress may load a new word only at an edge where ``hold_in`` is
 low. Its worst setup slack is +34.1 ps at SS, into the enable of the egress
 output clock gate, with the whole 444 ps input budget spent outside; its worst
-hold slack is +18.0 ps at FF, into ``u_egress.out_valid`` (run 019). The switch's owner must therefore meet the
-444 ps budget on ``hold_in`` as on any other input.
+hold slack is +18.0 ps at FF, into ``u_egress.out_valid`` (run 019). In the
+1.2 GHz grade the same path has +59.3 ps with 416.5 ps spent outside (run
+023). The switch's owner must therefore meet the budget on ``hold_in`` as on
+any other input.
 
 Resets
 ------
@@ -133,9 +150,11 @@ their places). The modem's M8 straps land on them.
 On the sustained workload the block draws 72.6 mW at TT, 62.3 mW of it in the
 SRAMs (an estimate, since their views are typical only). Fed over all its M7
 pins, its own static drop is 0.98% of the supply on ``VDD`` (6.9 mV) and 0.86%
-on ``VSS``, against a limit of 2% per rail. The drop through the modem's M8
-and M9 comes on top, so the chip's budget for the block's rails is this share
-plus the grid's.
+on ``VSS``, against a limit of 2% per rail. At 1.2 GHz it draws 77.4 mW, 66.4 mW
+of it in the SRAMs, whose estimates scale with the clock, and drops 1.05% on
+``VDD`` (7.3 mV) and 0.92% on ``VSS`` (run 023). The drop through the modem's
+M8 and M9 comes on top, so the chip's budget for the block's rails is this
+share plus the grid's.
 
 Hand-off views
 --------------
@@ -218,17 +237,26 @@ being timed. The two modes name the same registers:
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Grade, corner
      - ``core_clk``
      - ``apb_clk``
-   * - SS
+   * - 1.125 GHz, SS
      - ``u_solver.u_re[0][1]$_DFF_P_/CLK``
      - ``u_regs.shadow_thresh[12]$_DFFE_PP_/CLK``
-   * - TT
+   * - 1.125 GHz, TT
      - ``u_solver.g_square[1].u_re.partial[1][7]$_DFF_P_/CLK``
      - ``u_regs.status_copy[2]$_DFFE_PP_/CLK``
-   * - FF
+   * - 1.125 GHz, FF
      - ``g_lane[1].u_lane.row_im[20]$_DFFE_PP_/CLK``
+     - ``u_regs.status_copy[15]$_DFFE_PP_/CLK``
+   * - 1.2 GHz, SS
+     - ``u_solver.g_pair[10].stored_y_re[0][4]$_DFF_P_/CLK``
+     - ``u_regs.shadow_thresh[18]$_DFFE_PP_/CLK``
+   * - 1.2 GHz, TT
+     - ``u_solver.g_pair[1].stored_y_re[1][23]$_DFF_P_/CLK``
+     - ``u_regs.shadow_thresh[8]$_DFFE_PP_/CLK``
+   * - 1.2 GHz, FF
+     - ``u_solver.g_pair[1].stored_y_re[0][30]$_DFF_P_/CLK``
      - ``u_regs.status_copy[15]$_DFFE_PP_/CLK``
 
 Every budget is stated as ``-clock CLOCK -reference_pin`` that register's
@@ -251,8 +279,10 @@ counted from the clock ports and the analysis that sign-off uses
 (``scripts/liberty_arcs.tcl``). Each arc is timed at every point of its
 table: data slew and clock slew for the setup and hold checks, clock slew and
 output load for clock to output, input slew and output load for the
-combinational arcs from the resets; the indices are the ASAP7 cells' own (5
-to 320 ps, 0.72 to 46.08 fF). Setup checks and late delays take late data
+combinational arcs from the resets. The indices are the ASAP7 cells' own (5
+to 320 ps, 0.72 to 46.08 fF) with 28 and 56 ps and 4.07 and 8.15 fF added,
+where the SDC's clock slews and loads lie, because the register clock latency
+bends between 20, 40 and 80 ps of clock slew. Setup checks and late delays take late data
 and early clock, hold checks and early delays the other way round, as in
 OpenSTA's on-chip variation analysis with the SDC's derates. Clock to output
 is timed with each data input at the slew that the SDC's driver gives it,
@@ -261,8 +291,13 @@ moves those outputs' clock arcs. Each delay arc has its early values in a
 second timing group with an ``sdf_cond``. The checks hold the block's own
 derates; the delay arcs do not, so the top's derates apply to them as to any
 cell. The clock pins carry the registers' earliest and latest clock arrival
-(``min_clock_tree_path``, ``max_clock_tree_path``) and the shortest period
-of their register paths; the views carry no pulse-width check.
+(``min_clock_tree_path``, ``max_clock_tree_path``), the shortest period of
+their register paths and a ``min_pulse_width`` group. Its high
+(``rise_constraint``) and low (``fall_constraint``) tables give the pulse
+that the port must have for the narrowest register pulse inside to meet its
+own minimum. They are indexed by the slew of the closing edge and then of the
+opening edge, because each edge's latency follows its own port slew and the
+SDC's drivers give the two edges different slews.
 
 Each arc is written so that a top which reads the view with the hand-off
 SDC's own lines gets the netlist's slack: the value is the slack that the
@@ -297,5 +332,16 @@ TT and FF twice in OpenSTA: on the routed netlist with sign-off's
 parasitics, and on a top that holds only the view. It does so at the SDC's
 slews and loads and again at one slew (30 ps, every input and clock) and one
 load (8 fF) that lie between the tables' indices, and fails on any figure
-more than 1 ps apart. For release 1.3 the figures are in the release notes
-and run 021.
+more than 1 ps apart. It also compares each clock's narrowest high and low
+pulse on the view's top with the netlist's, at the same bound. In run 024
+none of the 16,986 port figures of either grade is more than 1 ps apart, and
+the 48 pulse-width figures lie within 0.51 ps. 2,508 port figures of the
+1.125 GHz grade are optimistic by up to 0.54 ps and 4,307 of the 1.2 GHz
+grade's by up to 0.14 ps.
+
+The 1.2 GHz grade's views are the same files in ``views/1200/``, built by
+``make GRADE=1200 handoff_views``. Its LEF has the same header and pins as the
+1.125 GHz grade's, line for line, and differs only in the obstructions of its
+own routing, and its north pin file is identical. Its SDCs differ in the grade
+lines at their head (the period and the stream budgets) and in the reference
+registers, which are its own layout's.

@@ -10,8 +10,8 @@ eigenvectors to an orthogonal group of oversampled 2D-DFT beams and quantizes
 each subband's beam coefficients to the codebook. The PMI fields leave on a
 second stream to the CSI report encoder.
 
-The block is flat, on ASAP7, with one functional clock (``core_clk``, 889 ps)
-and an APB clock (``apb_clk``, 5 ns). It holds nine SRAM macros. Every result
+The block is flat, on ASAP7, with one functional clock (``core_clk``, 889 ps,
+or 833 ps in the 1.2 GHz speed grade) and an APB clock (``apb_clk``, 5 ns). It holds nine SRAM macros. Every result
 is fixed point and is defined bit for bit below. The reference model
 (``model/pmi_model.py``) follows this document, and the testbench compares the
 RTL with it.
@@ -405,14 +405,46 @@ Every register of the compute pipeline sits behind a ``pmi_clock_gate``
 (81 gates at commit 8838d2a) whose enable includes the inverted stall. The
 stall is the OR of three flops and reaches the gates and the macro wrappers in
 one cycle. Its budget at the slow corner is the period less the uncertainty
-(862 ps) for clock-to-output, the OR, the wire across the block and the gate's
-enable setup, with no exception.
+(862 ps, or 806 ps at 1.2 GHz) for clock-to-output, the OR, the wire across
+the block and the gate's enable setup, with no exception.
 
 Each reset is asserted asynchronously and released by ``pmi_reset_sync`` (two
 flops in its own clock). A third synchronizer brings the core reset into
 ``apb_clk`` for the register side. The logic behind them uses the synchronized
 reset synchronously, so every other flop can be a scan flop. In shift mode
 ``scan_mode`` bypasses the synchronizers.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades from the same RTL, outline, pins,
+macros, scan chains and clock gating. The constraints take the grade in MHz
+(``PMI_GRADE``), and the grades differ in these figures only:
+
+==========================================  ================  ================
+Figure                                      1.125 GHz grade   1.2 GHz grade
+==========================================  ================  ================
+``core_clk`` period in ``func``             889 ps            833 ps
+Input budget of ``s_axis_*``                400 ps            375 ps (45%)
+Output budget of ``s_axis_tready``          400 ps            375 ps (45%)
+Input budget of ``m_axis_tready``           400 ps            375 ps (45%)
+Output budget of ``m_axis_*``               356 ps            333.2 ps (40%)
+Input budget of ``hold_in``                 444 ps            416.5 ps (50%)
+SRAM power, fakeram_256x128                 4.0 mW            4.27 mW
+SRAM power, fakeram_256x64                  2.5 mW            2.67 mW
+SRAM power, each register file              2.0 mW            2.14 mW
+==========================================  ================  ================
+
+The stream switch runs on ``core_clk``, so its budgets keep their share of
+the cycle. The 400, 444 and 356 ps of the first grade are 45, 50 and 40% of
+889 ps, and the same shares of 833 ps are 374.85, 416.5 and 333.2 ps. The
+constraints round the 45% budgets up to 375 ps, which leaves the switch no
+less time than its share. The SRAM power estimates of the drop analysis scale
+with the clock (1.2 / 1.125, rounded up). Setup and hold uncertainty stay at
+27 and 8 ps, ``apb_clk`` and scan shift are unchanged, and so are the APB and
+scan budgets. The outline goals (33,257 to 33,258 um2, aspect 1.15 to 1.25)
+are the same, so that either grade fits the same place in the modem, and the
+throughput bound is in cycles for both.
 
 Scan
 ----

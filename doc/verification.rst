@@ -597,6 +597,23 @@ run in progress.
        2067.34 ps, Liberty 2065.22 ps, gap -2.12 ps`` and ``FAIL Liberty port
        arcs against the netlist: 1413 figures compared, 1 over 1.0 ps or
        unread`` (run 021)
+   * - ``moved_width``
+     - ``make check_handoff_view``, as above, which also compares each clock
+       pin's narrowest high and low pulse on the view's top with the
+       netlist's
+     - Every value of the high-pulse width table of ``core_clk`` in the
+       functional Liberty view at SS raised by 2 ps
+       (``tests/faults/move_arc.py`` with ``width``)
+     - ``FAIL func slow sdc pulse width high of core_clk: netlist 383.61 ps,
+       Liberty 381.69 ps, gap -1.91 ps`` and ``FAIL pulse width against the
+       netlist: 4 figures compared, 1 over 1.0 ps`` (run 024, by hand on the
+       1.125 GHz grade)
+
+The 1.2 GHz grade's configuration (``signoff/pmi_engine_1200.toml``) plants
+the same faults in its own build folder, with ``GRADE=1200`` on each command,
+and ``moved_width`` besides. The 1.125 GHz grade's configuration is unchanged
+from release 1.3, so its pulse-width check is planted through the other
+grade, whose views the same scripts write.
 
 The release runs of 1.0 and 1.1 (runs 010 and 016) planted the first four
 and caught each one (``faults``, 4 of 4 items in 35 s), and the release run of

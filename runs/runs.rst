@@ -247,3 +247,25 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 17,885 (55.5%)
+   * - 023_grade_1200, the 1.2 GHz grade at 833 ps
+     - 3042216
+     - sign-off with ``--record`` (FAIL on rebuilt and faults, which need the
+       grade's views, then uncommitted); record written
+     - +32.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 17,955 (55.7%)
+   * - 024_views_width_indices, pulse width and denser indices in the views
+     - e3f4296
+     - hand-off views of both grades, ``make check_views`` and ``make
+       check_handoff`` (PASS at both): 0 of 16,986 port figures over 1 ps,
+       2,508 optimistic up to +0.54 ps (1.125 GHz) and 4,307 up to +0.14 ps
+       (1.2 GHz); pulse width 48 figures, 0 over 1 ps
+     - +32.1 / +32.5
+     - 0
+     - +7.4 / +9.1
+     - 0
+     - 0
+     - as runs 019 and 023
