@@ -1,6 +1,108 @@
 Release notes
 =============
 
+1.4
+---
+
+Released on 2026-12-25 from commit 3ba6938, with one release run for each
+speed grade: a fresh clone of that commit built from an empty folder with
+``make signoff SIGNOFF_FLAGS=--release`` (and ``GRADE=1200`` for the second).
+Both passed the whole sign-off at the release bars: the 1.125 GHz grade
+(run 025) with 31 checks, faults 6 of 6, record 19 of 19 and rebuilt 14 of
+14, and the 1.2 GHz grade (run 026) with 31 checks, faults 7 of 7, record 19
+of 19 against run 023 and rebuilt 14 of 14. Every project check passed at
+both, ``make check_handoff`` included, so ``make signoff`` exited 0 at both.
+Both sign-off runs were started side by side and stopped, one by the kernel
+for memory and the other with it; each ``make signoff`` was then run again
+in its own clone, one at a time, and rebuilt nothing (runs 025 and 026).
+
+This release adds a 1.2 GHz speed grade of the same block, a drop-in for the
+same place in the modem, beside the 1.125 GHz grade of release 1.3 (commit
+d75210a). That commit, built on a fresh clone from an empty folder, gave its
+final DEF, LEF, pin file and six SDCs byte for byte; its Liberty views were
+not rebuilt to the end, because their 126 sessions could not share the
+machine with the two release runs (42 had started when the build was
+stopped). The RTL (commit 1d6ed9c, two
+lanes), the outline, the pins, the nine macros, the scan chains and the clock
+gating are the same in both grades.
+
+* The functional SDC takes the grade (``PMI_GRADE``) from a table that holds
+  each grade's ``core_clk`` period and stream budgets: 889 ps with 400, 444
+  and 356 ps, or 833 ps with 375, 416.5 and 333.2 ps, the same 45, 50 and
+  40% of the cycle. The 1.125 GHz grade built from it gives release 1.3's
+  synthesized netlist and final DEF byte for byte. Sign-off passes the grade
+  as a variable of the mode, and ``make GRADE=1200`` builds the second grade
+  in ``build/1200/`` with its own configuration, record, views
+  (``views/1200/``) and faults.
+* The 1.2 GHz grade is synthesized at 833 ps and laid out with the first
+  grade's floorplan and flow settings. It met setup at SS by +32.5 ps and
+  hold at FF by +9.1 ps at its first layout (run 023), so no path needed a fix
+  of its own.
+* The Liberty views of both grades carry each clock pin's minimum pulse width,
+  high and low, as sign-off reads it from the netlist, and ``make
+  check_handoff`` compares it with the netlist. The fault ``moved_width``
+  shows the comparison failing on a view with one table moved by 2 ps.
+* The views' slew indices add 28 and 56 ps and their load indices 4.07 and
+  8.15 fF to the cells' own, where the SDC's clock slews and loads lie.
+  No port figure of either grade is more than 1 ps from the netlist, and the
+  optimistic ones fell from 5,813 up to +0.62 ps to 2,508 up to +0.54 ps at
+  1.125 GHz and 4,307 up to +0.14 ps at 1.2 GHz (run 024).
+* CI takes the 1.2 GHz grade through placement, its floorplan check and its
+  early sign-off run.
+
+==========================================  ===============  ===============
+Figure (run 019 against run 023)            1.125 GHz        1.2 GHz
+==========================================  ===============  ===============
+``core_clk`` period                         889 ps           833 ps
+Setup WNS, func at SS, TT, FF               +32.1, +160.3,   +32.5, +157.9,
+                                            +221.6 ps        +208.4 ps
+Setup WNS, shift at SS, TT, FF              +3,573, +3,692,  +3,631, +3,726,
+                                            +3,758 ps        +3,780 ps
+Hold WNS, func at SS, TT, FF                +21.0, +14.3,    +23.8, +13.9,
+                                            +7.4 ps          +9.1 ps
+Hold WNS, shift at SS, TT, FF               +21.0, +14.3,    +20.9, +13.9,
+                                            +7.4 ps          +9.1 ps
+Synthesized cells                           55,399           56,058
+Placed cells                                60,352           61,005
+Added: taps and end caps                    5,047            5,047
+Added: port buffers                         354              353
+Added: design repair and tie cells          257              258
+Added: clock tree buffers                   734              761
+Added: setup repair, net                    2,306            2,289
+Added: scan enable tree and outputs         537              537
+Added: hold buffers                         765              749
+Hold buffers on SI pins                     115              136
+Hold buffers on D from input ports (pins)   541 (168)        537 (181)
+Median hold slack of those pins             14.5 ps          14.1 ps
+SLVT share                                  9.7%             11.6%
+Routed utilization                          55.5%            55.7%
+Cell area                                   9,646 um2        9,716 um2
+Workload power at TT, at the grade's clock  72.56 mW         77.43 mW
+Leakage at TT                               1.303 mW         1.317 mW
+Static drop, VDD and VSS                    0.98, 0.86%      1.05, 0.92%
+Clock latency at SS                         248.3 ps         248.2 ps
+Clock skew, core_clk at SS                  45.7 ps          40.9 ps
+Port skew                                   23.5 ps          21.8 ps
+Wire length                                 480,527 um       487,014 um
+==========================================  ===============  ===============
+
+The added cells are by cause over every layout stage (``make added_cells``),
+the hold buffers by class and the medians from ``scripts/port_hold_slack.py``
+at FF (both modes give the same figures). Run 023 has the rest.
+
+Open in this release, besides those of 1.0 that still stand:
+
+* The views' port figures are not free of optimism: 2,508 up to +0.54 ps at
+  1.125 GHz and 4,307 up to +0.14 ps at 1.2 GHz, within the 1 ps bound. The
+  worst are the resets' combinational arcs at a driver slew between the 10
+  and 20 ps indices (reasoned, not measured).
+* The 1.125 GHz grade's stream inputs keep 541 hold buffers, against fewer
+  than 539 (run 017); the 1.2 GHz grade has 537.
+* The DRC deck has checked 206 of the die's 340 windows of the 1.125 GHz
+  layout, and only each whole run's 68 on the 1.2 GHz layout.
+* Release 1.3's Liberty views were not rebuilt from its commit in this
+  release (above).
+
 1.3
 ---
 

@@ -136,5 +136,15 @@ The stream inputs carry 537 hold buffers on 181 pins in this grade, under the
 1.125 GHz grade's 541 and release 1.0's 539, with a median slack of 14.1 ps.
 That row of ``signoff/pending`` belongs to the 1.125 GHz grade and stays.
 
-Unchecked here: hold_compare was not run on this layout, and DRC judged the
-68 windows of one draw.
+``make hold_compare GRADE=1200`` read every table on this layout. The ECO's
+extraction reads hold at most 7.5 ps better than sign-off (7.2 ps on the
+1.125 GHz layout), so both ECO passes need the 8 ps margin that they have,
+with 5 ps at the 99.9th percentile:
+
+.. code-block:: text
+
+   extraction, func, all   22508   0.7  -0.9  0.1  0.6  1.6  3.0  4.1  7.5
+   ECO, func     final layout, sign-off's timer    8 4 3    4 3 2    8 5 4
+   PASS hold comparison: every table read
+
+Unchecked here: DRC judged the 68 windows of one draw.

@@ -269,3 +269,27 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - as runs 019 and 023
+   * - 025_release_1_4, the 1.125 GHz grade
+     - 3ba6938
+     - release run from a fresh clone (PASS at the release bars, faults 6 of
+       6, record 19 of 19); every project check passed, ``make signoff``
+       exit 0; its sign-off was run a second time in the same clone after
+       the first was stopped
+     - +32.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 17,885 (55.5%)
+   * - 026_release_1_4_1200, the 1.2 GHz grade
+     - 3ba6938
+     - release run from a fresh clone (PASS at the release bars, faults 7 of
+       7, record 19 of 19); every project check passed, ``make signoff``
+       exit 0; its sign-off was run a second time in the same clone after
+       the kernel killed the first for memory
+     - +32.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 17,955 (55.7%)
