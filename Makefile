@@ -15,6 +15,22 @@ NAME := pmi_engine_$(GRADE)
 BUILD ?= build/$(GRADE)
 DESIGN := $(BUILD)/design.json
 endif
+
+# VARIANT=eco: the macro clock gating ECO on the released 1.125 GHz layout, in its own folder
+VARIANT ?=
+GATE_BUILD := $(BUILD)/gating
+ifeq ($(VARIANT),eco)
+ifneq ($(GRADE),1125)
+$(error the macro clock gating ECO is built on the 1.125 GHz grade only)
+endif
+NAME := pmi_engine_eco
+DESIGN := $(GATE_BUILD)/design.json
+LAYOUT_BUILD := $(GATE_BUILD)
+else ifneq ($(VARIANT),)
+$(error unknown VARIANT $(VARIANT))
+else
+LAYOUT_BUILD := $(BUILD)
+endif
 CONFIG := signoff/$(NAME).toml
 export PMI_GRADE := $(GRADE)
 
@@ -68,8 +84,8 @@ signoff: $(DESIGN)
 
 # The project's own checks of what sign-off does not measure
 own_checks: check_floorplan
-	python3 scripts/check_vt_share.py $(BUILD)/final/pmi_engine.def
-	$(MAKE) scan_sim SCAN_NETLIST=$(BUILD)/final/pmi_engine.v
+	python3 scripts/check_vt_share.py $(FINAL_DEF)
+	$(MAKE) scan_sim SCAN_NETLIST=$(FINAL_DIR)/pmi_engine.v
 	$(MAKE) xcheck
 	$(MAKE) path_report
 	$(MAKE) check_views
@@ -78,13 +94,13 @@ own_checks: check_floorplan
 # Stall, broadcast and covariance paths on sign-off's parasitics, one corner a session; fails where an
 # exception reaches them
 SIGNOFF_DIR := $(BUILD)/signoff/$(NAME)
-PATH_DIR := $(BUILD)/paths
+PATH_DIR := $(LAYOUT_BUILD)/paths
 .PHONY: path_report timing_excerpt turnaround
 path_report: $(FLOW_SEQ)
 	@mkdir -p $(PATH_DIR)
 	for pair in slow:SS fast:FF; do corner=$${pair%:*}; tag=$${pair#*:}; \
 	  test -f $(SIGNOFF_DIR)/parasitics/$$tag.spef || { echo "no sign-off parasitics at $$tag" >&2; exit 1; }; \
-	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(BUILD)/final/pmi_engine.odb \
+	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(FINAL_DB) \
 	    SPEF=$(CURDIR)/$(SIGNOFF_DIR)/parasitics/$$tag.spef REPORT=$(CURDIR)/$(PATH_DIR)/single_cycle_$$tag.rpt \
 	    $(LAYOUT_RUN) scripts/path_report.tcl > $(PATH_DIR)/single_cycle_$$tag.log 2>&1 || { tail -5 $(PATH_DIR)/single_cycle_$$tag.log; exit 1; }; \
 	  grep '^path report' $(PATH_DIR)/single_cycle_$$tag.log; \
@@ -92,7 +108,7 @@ path_report: $(FLOW_SEQ)
 
 # Hold slack of every endpoint at FF under the flow's own parasitic estimates and under sign-off's,
 # on the final layout in both modes, and at the clock tree and global route stages on their own layouts
-HOLD_DIR := $(BUILD)/hold
+HOLD_DIR := $(LAYOUT_BUILD)/hold
 HOLD_RUNS := $(foreach mode,func shift,$(foreach parasitics,placement global_route extraction signoff,final:$(parasitics):$(mode))) \
   cts:placement:func grt:global_route:func
 .PHONY: hold_compare

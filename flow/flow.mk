@@ -91,7 +91,8 @@ early: $(PLACE_DB) $(DESIGN)
 CTS_DIR := $(BUILD)/cts
 GRT_DIR := $(BUILD)/grt
 ROUTE_DIR := $(BUILD)/route
-FINAL_DIR := $(BUILD)/final
+FROZEN_DIR := $(BUILD)/final
+FINAL_DIR := $(LAYOUT_BUILD)/final
 CTS_DB := $(CTS_DIR)/4_cts.odb
 GRT_DB := $(GRT_DIR)/5_1_grt.odb
 ROUTE_DB := $(ROUTE_DIR)/pmi_engine.odb
@@ -100,6 +101,9 @@ FINAL_DEF := $(FINAL_DIR)/pmi_engine.def
 FINAL_GDS := $(FINAL_DIR)/pmi_engine.gds
 ECO_DIR := $(BUILD)/eco
 ECO_DB := $(ECO_DIR)/pmi_engine.odb
+GATING_DIR := $(GATE_BUILD)/eco
+GATING_DB := $(GATING_DIR)/pmi_engine.odb
+LAST_DB := $(if $(filter eco,$(VARIANT)),$(GATING_DB),$(ECO_DB))
 
 .PHONY: cts grt route gds
 
@@ -149,7 +153,7 @@ PYTHON_EXE ?= python3
 
 gds: $(FINAL_GDS)
 
-$(FINAL_DIR)/gds_inputs.sha: $(ECO_DB) FORCE
+$(FINAL_DIR)/gds_inputs.sha: $(LAST_DB) FORCE
 	@scripts/stamp.sh $@ -- scripts/gds_merge.py $(FINAL_DEF)
 
 $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha
@@ -171,7 +175,7 @@ $(ECO_DIR)/inputs.sha: $(ROUTE_DB) $(FLOW_SEQ) FORCE
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha
 	@echo "ECO"
-	@mkdir -p $(ECO_DIR) $(FINAL_DIR)
+	@mkdir -p $(ECO_DIR) $(FROZEN_DIR)
 	@mkdir -p $(ECO_DIR)/shift
 	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(ROUTE_DB) OUT_DIR=$(CURDIR)/$(ECO_DIR)/shift \
 	  SDC_ECO=$(CURDIR)/$(SHIFT_SDC) ECO_MODE=shift \
@@ -181,13 +185,13 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha
 	  SDC_ECO=$(CURDIR)/$(FUNC_SDC) ECO_MODE=func \
 	  $(LAYOUT_RUN) flow/eco.tcl > $(ECO_DIR)/eco_func.log 2>&1 || { tail -20 $(ECO_DIR)/eco_func.log; exit 1; }
 	@grep -E '^(parasitics|ECO|routing markers|worst slack|tns)' $(ECO_DIR)/eco_func.log
-	cp $(ECO_DIR)/pmi_engine.def $(ECO_DIR)/pmi_engine.v $(ECO_DIR)/pmi_engine_*.sdc $(ECO_DIR)/pmi_engine_*.spef $(FINAL_DIR)/
-	cp $(ECO_DIR)/pmi_engine.odb $(FINAL_DB)
+	cp $(ECO_DIR)/pmi_engine.def $(ECO_DIR)/pmi_engine.v $(ECO_DIR)/pmi_engine_*.sdc $(ECO_DIR)/pmi_engine_*.spef $(FROZEN_DIR)/
+	cp $(ECO_DIR)/pmi_engine.odb $(FROZEN_DIR)/pmi_engine.odb
 
 # Hand-off views, from the final layout alone, so that sign-off's rebuilt check finds them: LEF abstract,
 # Liberty at each corner (one corner a session), the SDC of both modes and the north-edge pins. They rest
 # on parasitics extracted as sign-off extracts them, which the router's own extraction does not match.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(LAYOUT_BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SPEF := $(HANDOFF_WORK)/pmi_engine.spef
@@ -336,13 +340,16 @@ $(HANDOFF_DIR)/pmi_engine.lef: $(HANDOFF_WORK)/views.sha
 	@grep '^clock pin slew' $(HANDOFF_WORK)/clocks_typ.log
 
 # Committed copies of the views, and their check against the pin plan and the netlist's ports
-VIEWS_DIR ?= $(if $(filter 1125,$(GRADE)),views,views/$(GRADE))
+# The 1.125 GHz grade hands off the ECO layout's views; its frozen layout has none of its own
+VIEWS_DIR ?= $(if $(filter 1125,$(GRADE)),$(if $(VARIANT),views),views/$(GRADE))
 
 views: handoff_views
+	@test -n "$(VIEWS_DIR)" || { echo "the 1.125 GHz grade's views are the ECO layout's: make VARIANT=eco views" >&2; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/
 
 check_views:
+	@test -n "$(VIEWS_DIR)" || { echo "the 1.125 GHz grade's views are the ECO layout's: make VARIANT=eco check_views" >&2; exit 1; }
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --netlist $(FINAL_DIR)/pmi_engine.v --flow flow
 
 # The whole hand-off, after the sign-off run: the views, the GDS, and the netlist and parasitics that

@@ -1,0 +1,157 @@
+# Sign-off configuration of the PMI engine with macro clock gating, a functional ECO on the released layout
+include = "signoff/pmi_engine.limits.toml"
+design = "build/gating/design.json"
+
+[vars]
+layout_def = "build/gating/final/pmi_engine.def"
+
+[files]
+synth = "build/gating/synth/pmi_engine.v"
+def = "$layout_def"
+gds = "build/gating/final/pmi_engine.gds"
+
+# The released 1.125 GHz layout that the ECO starts from
+[frozen]
+start = "build/final/pmi_engine.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO gates the macro clock pins on the released layout and keeps its pins, outline and placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pmi_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pmi_engine_shift.sdc"]
+
+# Macros with the project's own simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+# The layout uses a copy of this LEF whose supply stripes keep clear of the pin edge (flow/flow.mk)
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+lef = "build/macros/fakeregfile_128x64.lef"
+
+# Scan chains are stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by placement after the floorplan"
+
+# The sustained workload gives the activity for power and drop
+[power]
+workload = "test=workload"
+
+# Register writes carry no field above bit 19
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register of the interface specification has a field above bit 19, so those write bits are ignored"
+
+# Crossings between apb_clk and core_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.snap_ack_q", "u_regs.snap_req_q", "u_regs.stat_ack_q", "u_regs.stat_req_q"]
+reason = "four-phase handshake requests and acknowledges, each through a two-flop pmi_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.stat_hold", "u_regs.perf_hold"]
+to = ["u_regs.status_copy", "u_regs.perf_copy"]
+reason = "status words held stable by the core while its request is up, copied when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shadow_thresh", "u_regs.shadow_rank2"]
+to = ["u_regs.cfg_thresh", "u_regs.cfg_rank2"]
+reason = "configuration shadow held stable by the APB side until the core drops its request, taken when the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst_apb_sync.stages", "u_core_rst_sync.stages"]
+reason = "the core reset is released through a two-flop synchronizer in each clock that sees it"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n"]
+to = ["u_apb_rst_sync.stages"]
+reason = "the APB reset is released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["apb_rst_n", "core_rst_n"]
+reason = "asserted asynchronously through the synchronizers' clear, so every register behind a synchronizer sees the reset fall at once; it is released only by the synchronizer's last stage, in the registers' own clock"
+
+# Hand-off views, rebuilt from the final layout by make handoff_views
+[[rebuilt]]
+committed = "views/pmi_engine.lef"
+built = "build/gating/handoff/pmi_engine.lef"
+
+[[rebuilt]]
+committed = "views/pmi_engine_slow.lib"
+built = "build/gating/handoff/pmi_engine_slow.lib"
+
+[[rebuilt]]
+committed = "views/pmi_engine_typ.lib"
+built = "build/gating/handoff/pmi_engine_typ.lib"
+
+[[rebuilt]]
+committed = "views/pmi_engine_fast.lib"
+built = "build/gating/handoff/pmi_engine_fast.lib"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift_slow.lib"
+built = "build/gating/handoff/pmi_engine_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift_typ.lib"
+built = "build/gating/handoff/pmi_engine_shift_typ.lib"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift_fast.lib"
+built = "build/gating/handoff/pmi_engine_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/pmi_engine_func_slow.sdc"
+built = "build/gating/handoff/pmi_engine_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_func_typ.sdc"
+built = "build/gating/handoff/pmi_engine_func_typ.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_func_fast.sdc"
+built = "build/gating/handoff/pmi_engine_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift_slow.sdc"
+built = "build/gating/handoff/pmi_engine_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift_typ.sdc"
+built = "build/gating/handoff/pmi_engine_shift_typ.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_shift_fast.sdc"
+built = "build/gating/handoff/pmi_engine_shift_fast.sdc"
+
+[[rebuilt]]
+committed = "views/pmi_engine_north_pins.txt"
+built = "build/gating/handoff/pmi_engine_north_pins.txt"
+
