@@ -188,6 +188,32 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha
 	cp $(ECO_DIR)/pmi_engine.def $(ECO_DIR)/pmi_engine.v $(ECO_DIR)/pmi_engine_*.sdc $(ECO_DIR)/pmi_engine_*.spef $(FROZEN_DIR)/
 	cp $(ECO_DIR)/pmi_engine.odb $(FROZEN_DIR)/pmi_engine.odb
 
+# Macro clock gating on the released layout (VARIANT=eco): the gates in place of the macros' clock buffers,
+# then the hold repair of both modes as in the released ECO, on the gated layout
+.PHONY: gating
+gating: $(GATING_DB)
+
+$(GATING_DIR)/inputs.sha: $(ECO_DB) $(FLOW_SEQ) FORCE
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/macro_gating.tcl flow/eco.tcl flow/write_views.tcl \
+	  $(FUNC_SDC) $(SHIFT_SDC) $(FROZEN_DIR)/pmi_engine.def
+
+$(GATING_DB): $(GATING_DIR)/inputs.sha
+	@echo "macro clock gating"
+	@mkdir -p $(GATING_DIR)/gates $(GATING_DIR)/shift $(FINAL_DIR)
+	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(FROZEN_DIR)/pmi_engine.odb OUT_DIR=$(CURDIR)/$(GATING_DIR)/gates \
+	  $(LAYOUT_RUN) flow/macro_gating.tcl > $(GATING_DIR)/gates.log 2>&1 || { tail -20 $(GATING_DIR)/gates.log; exit 1; }
+	@grep -E '^(clock gates|enable formed|nets rerouted|routing markers|macro clock arrival|worst slack|tns)' $(GATING_DIR)/gates.log
+	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(GATING_DIR)/gates/pmi_engine.odb OUT_DIR=$(CURDIR)/$(GATING_DIR)/shift \
+	  SDC_ECO=$(CURDIR)/$(SHIFT_SDC) ECO_MODE=shift \
+	  $(LAYOUT_RUN) flow/eco.tcl > $(GATING_DIR)/eco_shift.log 2>&1 || { tail -20 $(GATING_DIR)/eco_shift.log; exit 1; }
+	@grep -E '^(ECO|routing markers|worst slack|tns)' $(GATING_DIR)/eco_shift.log
+	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(GATING_DIR)/shift/pmi_engine.odb OUT_DIR=$(CURDIR)/$(GATING_DIR) \
+	  SDC_ECO=$(CURDIR)/$(FUNC_SDC) ECO_MODE=func \
+	  $(LAYOUT_RUN) flow/eco.tcl > $(GATING_DIR)/eco_func.log 2>&1 || { tail -20 $(GATING_DIR)/eco_func.log; exit 1; }
+	@grep -E '^(ECO|routing markers|worst slack|tns)' $(GATING_DIR)/eco_func.log
+	cp $(GATING_DIR)/pmi_engine.def $(GATING_DIR)/pmi_engine.v $(GATING_DIR)/pmi_engine_*.sdc $(GATING_DIR)/pmi_engine_*.spef $(FINAL_DIR)/
+	cp $(GATING_DIR)/pmi_engine.odb $(FINAL_DIR)/pmi_engine.odb
+
 # Hand-off views, from the final layout alone, so that sign-off's rebuilt check finds them: LEF abstract,
 # Liberty at each corner (one corner a session), the SDC of both modes and the north-edge pins. They rest
 # on parasitics extracted as sign-off extracts them, which the router's own extraction does not match.

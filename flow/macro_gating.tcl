@@ -1,0 +1,264 @@
+# Macro clock gating on the routed layout: a clock gate on each macro clock pin, in place of the macro's clock buffer
+source $::env(FLOW_DIR)/setup.tcl
+
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set out $::env(OUT_DIR)
+set reports $out/reports
+file delete -force $reports
+file mkdir $reports
+
+# Parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# Macro clock pins and their arrivals before the change
+proc macro_clock_iterms {} {
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in $::macro_clock_pins} { lappend iterms $iterm }
+    }
+  }
+  return $iterms
+}
+
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+proc clock_arrivals {} {
+  set arrivals {}
+  foreach iterm [macro_clock_iterms] {
+    set pin [get_pins [pin_name $iterm]]
+    dict set arrivals [pin_name $iterm] [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] \
+      [get_property $pin slew_max_rise]]
+  }
+  return $arrivals
+}
+set arrivals_before [clock_arrivals]
+
+# Stall
+# The stall is a function of three registers alone. A net is part of it when every register in its
+# fan-in cone is one of them.
+set stall_registers {u_stall.hold_q u_egress.need u_cov_seq.in_need}
+
+proc register_name {inst} {
+  regsub {\$.*$} [$inst getName] {} name
+  return $name
+}
+
+proc stall_only {net {depth 0}} {
+  if {[dict exists $::stall_memo [$net getName]]} { return [dict get $::stall_memo [$net getName]] }
+  set driver [$net getFirstOutput]
+  set result 0
+  if {$driver ne "NULL" && $depth < 12} {
+    set inst [$driver getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set result [expr {[register_name $inst] in $::stall_registers}]
+    } elseif {![[$inst getMaster] isBlock]} {
+      set result 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {![stall_only [$iterm getNet] [expr {$depth + 1}]]} { set result 0; break }
+      }
+    }
+  }
+  dict set ::stall_memo [$net getName] $result
+  return $result
+}
+set stall_memo {}
+
+# Gate enables
+# A register file's wen_in is the wrapper's write enable. A RAM's ce_in and a register file's ren_in are
+# the access enable ORed with the stall, which synthesis mapped either as an OR2 (stall, enable) or as a
+# NAND2 of both inverted; the gate takes the enable before the OR, and an inverted one gets an inverter.
+set enable_pins {clk ce_in rclk ren_in wclk wen_in}
+set enable_inverter INVx2_ASAP7_75t_L
+set formed {}
+
+proc gate_enable {macro clock_pin} {
+  set pin [$macro findITerm [dict get $::enable_pins $clock_pin]]
+  set net [$pin getNet]
+  if {[[$pin getMTerm] getName] eq "wen_in"} { return $net }
+
+  set driver [[$net getFirstOutput] getInst]
+  set cell [[$driver getMaster] getName]
+  set inputs [lmap name {A B} { [$driver findITerm $name] getNet }]
+  set stall_inputs [lmap input $inputs { expr {[stall_only $input] ? $input : [continue]} }]
+  if {[llength $stall_inputs] != 1} { error "[pin_name $pin]: $cell [$driver getName] has [llength $stall_inputs] stall inputs" }
+  set enable [lindex $inputs [expr {[lindex $inputs 0] eq [lindex $stall_inputs 0]}]]
+
+  if {[string match OR2* $cell]} { return $enable }
+  if {![string match NAND2* $cell]} { error "[pin_name $pin]: enable ORed with the stall by $cell, which the ECO does not take apart" }
+
+  # Inverted enable: the inverter's input where there is one, else a new inverter beside the NAND
+  set source [[$enable getFirstOutput] getInst]
+  if {[string match INV* [[$source getMaster] getName]]} { return [[$source findITerm A] getNet] }
+  set name [regsub {\.u_macro$} [$macro getName] {}]_[string map {_in ""} [[$pin getMTerm] getName]]
+  set inverter [odb::dbInst_create $::block [$::db findMaster $::enable_inverter] ${name}_enable]
+  set formed_net [odb::dbNet_create $::block ${name}_enable]
+  [$inverter findITerm A] connect $enable
+  [$inverter findITerm Y] connect $formed_net
+  $inverter setLocation {*}[$driver getLocation]
+  $inverter setPlacementStatus PLACED
+  lappend ::formed [list [pin_name $pin] $cell [$driver getName] [$inverter getName]]
+  return $formed_net
+}
+
+# Test enable
+# Each gate takes scan_en from the nearest net that already drives a clock gate's SE pin.
+proc nearest_test_enable {x y} {
+  set best ""
+  set best_distance 1e30
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} continue
+    lassign [$inst getLocation] gx gy
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "no clock gate with a test enable found" }
+  return $best
+}
+
+# Clock gates
+# The macros' buffers are replaced one for one. A register file's second clock pin gets a gate and a
+# net of its own beside the first. Each gate is sized so that its macro's clock arrives within 5 ps of
+# the released layout's at SS and FF (run 027). A RAM's BUFx12 drove one pin, and an ICGx5 there came
+# out 17 ps later at SS. The RAMs take the SLVT DC gate, 15 ps faster than the buffer at the pin's load,
+# which pays for its heavier clock pin (5.7 fF against 1.2) on the net of the macro feed buffer. A
+# register file's BUFx12 drove both pins, so one smaller gate a pin lands near its arrival.
+set gate_cells {
+  u_cov_sb0 ICGx8DC_ASAP7_75t_SL u_cov_sb1 ICGx8DC_ASAP7_75t_SL u_cov_wb0 ICGx8DC_ASAP7_75t_SL
+  u_cov_wb1 ICGx8DC_ASAP7_75t_SL u_eig0 ICGx8DC_ASAP7_75t_SL u_eig1 ICGx8DC_ASAP7_75t_SL
+  u_eig2 ICGx8DC_ASAP7_75t_SL u_est_buf ICGx5_ASAP7_75t_SL u_iter ICGx4_ASAP7_75t_SL
+}
+set gates {}
+set removed {}
+set touched {}
+set macros {}
+foreach iterm [macro_clock_iterms] { dict lappend macros [[$iterm getInst] getName] $iterm }
+
+dict for {macro_name iterms} $macros {
+  set macro [$block findInst $macro_name]
+  set clock_net [[lindex $iterms 0] getNet]
+  set buffer [[$clock_net getFirstOutput] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { error "$macro_name: clock pin driven by [[$buffer getMaster] getName]" }
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne $clock_net} { error "[pin_name $iterm] is not on its macro's clock net" }
+  }
+  set parent [[$buffer findITerm A] getNet]
+  lassign [$buffer getLocation] x y
+  set wrapper [regsub {\.u_macro$} $macro_name {}]
+  lappend removed [list [$buffer getName] [[$buffer getMaster] getName] $macro_name]
+  dict set touched [$parent getName] $parent
+  odb::dbInst_destroy $buffer
+
+  set gate_master [$db findMaster [dict get $gate_cells $wrapper]]
+  set test_enable [nearest_test_enable $x $y]
+  set step [$gate_master getWidth]
+  set index 0
+  foreach iterm $iterms {
+    set clock_pin [[$iterm getMTerm] getName]
+    set name ${wrapper}_${clock_pin}_gate
+    set gate [odb::dbInst_create $block $gate_master $name]
+    if {$index == 0} {
+      set net $clock_net
+    } else {
+      set net [odb::dbNet_create $block ${wrapper}_$clock_pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set enable [gate_enable $macro $clock_pin]
+    [$gate findITerm CLK] connect $parent
+    [$gate findITerm GCLK] connect $net
+    [$gate findITerm ENA] connect $enable
+    # The scan enable tree is dont_touch, so that repairs leave it alone; it is opened for the connection only.
+    $test_enable setDoNotTouch 0
+    [$gate findITerm SE] connect $test_enable
+    $test_enable setDoNotTouch 1
+    $gate setLocation [expr {$x + $index * $step}] $y
+    $gate setPlacementStatus PLACED
+    foreach touched_net [list $net $enable $test_enable] { dict set touched [$touched_net getName] $touched_net }
+    lappend gates [list $name [pin_name $iterm] [$parent getName] [$enable getName] [$test_enable getName]]
+    incr index
+  }
+}
+global_connect
+
+foreach gate $gates { puts "clock gate [join $gate { }]" }
+foreach buffer $removed { puts "clock buffer removed [join $buffer { }]" }
+foreach inverter $formed { puts "enable formed [join $inverter { }]" }
+puts "clock gates: [llength $gates], buffers removed: [llength $removed], enables formed: [llength $formed]"
+
+# Legalization of the new cells alone
+remove_fillers
+global_route -start_incremental
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  if {[string match *_gate [$inst getName]] || [string match *_enable [$inst getName]]} {
+    lappend new_cells $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+check_placement
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+  }
+}
+
+# Wires of every net on a new cell are routed again
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "nets rerouted: [dict size $touched]"
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+set drc_text ""
+if {[file exists $reports/drc.rpt]} {
+  set drc_file [open $reports/drc.rpt]
+  set drc_text [read $drc_file]
+  close $drc_file
+}
+set markers [regexp -all {violation type} $drc_text]
+puts "routing markers: $markers"
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+source $::env(FLOW_DIR)/write_views.tcl
+
+# Macro clock arrivals after the change, on the extracted wires
+set arrivals_after [clock_arrivals]
+set report [open $reports/macro_clock_arrivals.txt w]
+puts $report [join {pin late_before_ps late_after_ps late_move_ps early_before_ps early_after_ps early_move_ps slew_after_ps} \t]
+dict for {pin before} $arrivals_before {
+  lassign $before late early slew
+  lassign [dict get $arrivals_after $pin] late_after early_after slew_after
+  set line [format "%s\t%.1f\t%.1f\t%+.1f\t%.1f\t%.1f\t%+.1f\t%.1f" $pin $late $late_after [expr {$late_after - $late}] \
+    $early $early_after [expr {$early_after - $early}] $slew_after]
+  puts $report $line
+  puts "macro clock arrival $line"
+}
+close $report
+
+if {$markers} { error "$markers routing markers left, see $reports/drc.rpt" }
