@@ -100,8 +100,8 @@ proc gate_enable {macro clock_pin} {
   set source [[$enable getFirstOutput] getInst]
   if {[string match INV* [[$source getMaster] getName]]} { return [[$source findITerm A] getNet] }
   set name [regsub {\.u_macro$} [$macro getName] {}]_[string map {_in ""} [[$pin getMTerm] getName]]
-  set inverter [odb::dbInst_create $::block [$::db findMaster $::enable_inverter] ${name}_enable]
-  set formed_net [odb::dbNet_create $::block ${name}_enable]
+  set inverter [odb::dbInst_create $::block [$::db findMaster $::enable_inverter] ${name}_inverter]
+  set formed_net [odb::dbNet_create $::block $name]
   [$inverter findITerm A] connect $enable
   [$inverter findITerm Y] connect $formed_net
   $inverter setLocation {*}[$driver getLocation]
@@ -206,7 +206,7 @@ global_route -start_incremental
 set new_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-  if {[string match *_gate [$inst getName]] || [string match *_enable [$inst getName]]} {
+  if {[string match *_gate [$inst getName]] || [string match *_inverter [$inst getName]]} {
     lappend new_cells $inst
   } else {
     $inst setPlacementStatus LOCKED
