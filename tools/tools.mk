@@ -49,7 +49,9 @@ eqcheck: $(EQ_DIR)/pass
 # Neutral name for the rest of the build
 equivalence: eqcheck
 
-$(EQ_DIR)/inputs.sha: $(PLACE_DB) FORCE
+# flow/flow.mk sets PLACE_DB after this file is read, so its name is expanded a second time
+.SECONDEXPANSION:
+$(EQ_DIR)/inputs.sha: $$(PLACE_DB) FORCE
 	@scripts/stamp.sh $@ $(EQCHECK) $(EQCHECK_WALL_S) -- $(PLACE_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml.in tools/drop_ports.py $(RTL_FILES)
 
 $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
