@@ -339,6 +339,21 @@ the 48 pulse-width figures lie within 0.51 ps. 2,508 port figures of the
 1.125 GHz grade are optimistic by up to 0.54 ps and 4,307 of the 1.2 GHz
 grade's by up to 0.14 ps.
 
+The pulse-width figures lie 2.6 ps from sign-off's, because sign-off keeps the
+SDC's driving cell (BUFx4_ASAP7_75t_L) on the clock ports, while the views and
+their check drive the clock ports at their drivers' slews alone. We measured
+this in OpenSTA on the 1.125 GHz hand-off of release 1.4 at SS in functional
+mode, with the same libraries, parasitics and derates, reading the hand-off SDC
+once as written and once with its driving cells replaced by those slews. At the
+same port slews (47.5 ps rising and 39.9 ps falling, early), the driving cell
+delays the early rising edge at ``u_regs.stat_hold[0]$_DFFE_PP_/CLK`` by
+13.51 ps and the falling edge by 10.95 ps, so the narrowest low pulse of
+``core_clk`` gains 2.56 ps, from 369.63 to 372.19 ps of slack, which is
+sign-off's figure. The narrowest high pulse moves the other way, from 383.61 to
+381.02 ps at ``u_solver.inner_term_re[29]$_DFF_P_/CLK``, as in sign-off, so
+the views' high-pulse tables are 2.59 ps optimistic against sign-off, although
+they lie within 0.51 ps of the netlist as the check times it.
+
 The 1.2 GHz grade's views are the same files in ``views/1200/``, built by
 ``make GRADE=1200 handoff_views``. Its LEF has the same header and pins as the
 1.125 GHz grade's, line for line, and differs only in the obstructions of its
