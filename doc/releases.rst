@@ -16,6 +16,17 @@ Both sign-off runs were started side by side and stopped, one by the kernel
 for memory and the other with it; each ``make signoff`` was then run again
 in its own clone, one at a time, and rebuilt nothing (runs 025 and 026).
 
+=========  ===================================  ===============  ===========  ===========
+Grade      Sign-off configuration               Build folder     Record       Release run
+=========  ===================================  ===============  ===========  ===========
+1.125 GHz  ``signoff/pmi_engine.toml``          ``build/``       run 019      run 025
+1.2 GHz    ``signoff/pmi_engine_1200.toml``     ``build/1200/``  run 023      run 026
+=========  ===================================  ===============  ===========  ===========
+
+The 1.125 GHz grade's configuration, record and layout are those of release
+1.3, and only its views changed. Its layout is that of releases 1.2 and 1.3,
+with a final DEF byte-identical to run 019's.
+
 This release adds a 1.2 GHz speed grade of the same block, a drop-in for the
 same place in the modem, beside the 1.125 GHz grade of release 1.3 (commit
 d75210a). That commit, built on a fresh clone from an empty folder, gave its
@@ -47,6 +58,7 @@ gating are the same in both grades.
   No port figure of either grade is more than 1 ps from the netlist, and the
   optimistic ones fell from 5,813 up to +0.62 ps to 2,508 up to +0.54 ps at
   1.125 GHz and 4,307 up to +0.14 ps at 1.2 GHz (run 024).
+  The row of this check stays in ``signoff/pending``.
 * CI takes the 1.2 GHz grade through placement, its floorplan check and its
   early sign-off run.
 
@@ -90,16 +102,53 @@ The added cells are by cause over every layout stage (``make added_cells``),
 the hold buffers by class and the medians from ``scripts/port_hold_slack.py``
 at FF (both modes give the same figures). Run 023 has the rest.
 
+On ASAP7 the DRC deck runs on 68 of the die's 340 windows of about 10 um a
+run. On the 1.125 GHz layout the record run and seven more seeds
+(``--seed 1`` to ``7``, each with its own ``--out``) checked 206 distinct
+windows, 61% of the die, and found 0 violations (``scripts/drc_windows.py``,
+run 020). The other 134 windows are unchecked. The 1.2 GHz layout has 0
+markers judged and LVS 7 of 7 in the 68 windows of each run's draw (runs 023
+and 026).
+
+The full equivalence proofs (``equiv`` 6 of 6 and the CI equivalence run) hold
+the scan enable and scan mode at 0 and leave the scan outputs out. They cover
+every register, output, clock, reset and macro input of the final netlist
+against synthesis, and of the placed netlist against the RTL. Sign-off's
+``rtl`` check (7 of 7) is not a full proof. At 1.125 GHz, 1,440 of its 35,041
+compare points, the lanes' multiplier halves (``g_lane[*].u_lane.ii_high``),
+rest on 64 random runs of 20,000 cycles with no difference, and the other
+33,601 are proved (run 019). The split moves by a few points from run to run,
+and at 1.2 GHz 1,432 points rest on random cycles (run 023).
+
 Open in this release, besides those of 1.0 that still stand:
 
 * The views' port figures are not free of optimism: 2,508 up to +0.54 ps at
-  1.125 GHz and 4,307 up to +0.14 ps at 1.2 GHz, within the 1 ps bound. The
-  worst are the resets' combinational arcs at a driver slew between the 10
-  and 20 ps indices (reasoned, not measured).
+  1.125 GHz (the worst on ``core_rst_n`` setup at SS) and 4,307 up to
+  +0.14 ps at 1.2 GHz, within the 1 ps bound. The worst are the resets'
+  combinational arcs at a driver slew between the 10 and 20 ps indices
+  (reasoned, not measured).
+* The views' pulse widths are timed without the SDC's driving cell on the
+  clock ports, which sign-off keeps, so at SS their narrowest high pulse of
+  ``core_clk`` is 2.59 ps optimistic and their low pulse 2.56 ps pessimistic
+  against sign-off (the integration notes' hand-off views).
+* The pulse-width comparison is planted as a fault (``moved_width``) in the
+  1.2 GHz grade's configuration only, since the 1.125 GHz grade's is kept as
+  it was. The same scripts write both grades' views.
 * The 1.125 GHz grade's stream inputs keep 541 hold buffers, against fewer
-  than 539 (run 017); the 1.2 GHz grade has 537.
+  than release 1.0's 539, after three attempts (run 017). Their median hold
+  slack at sign-off is 14.5 ps (at most 15 ps), and the tree
+  builder still clocks the ingress beat registers about 5 ps after the mean at
+  FF. The 1.2 GHz grade has 537, at a median of 14.1 ps (run 023).
 * The DRC deck has checked 206 of the die's 340 windows of the 1.125 GHz
   layout, and only each whole run's 68 on the 1.2 GHz layout.
+* Sign-off's early run judges no goals and takes no ``--only``, so CI judges
+  the outline goals in its function run, with the placement check on the
+  placed layout.
+* Setup at SS fell from +41.5 to +32.1 ps with the clock tree change of
+  release 1.2, on the solver's partial products (run 017).
+* The flow's extraction reads hold up to 7.2 ps more optimistic than sign-off
+  (7.5 ps on the 1.2 GHz layout, run 023) and setup about 4 ps more
+  pessimistic, and its 8 ps hold margins allow for that (runs 012 and 014).
 * Release 1.3's Liberty views were not rebuilt from its commit in this
   release (above).
 
