@@ -20,8 +20,15 @@ set side [expr {$corner eq "fast" ? "min" : "max"}]
 set period [[lindex [get_clocks core_clk] 0] period]
 set out [open $::env(REPORT) w]
 set failures 0
+set endpoints {}
 
 proc say {text} { puts $::out $text }
+
+proc fail {text} {
+  say "FAIL $text"
+  puts "FAIL $text"
+  incr ::failures
+}
 
 # Endpoint classes
 # A lane's operand registers are its own operand (a_re, a_im) and the broadcast (b_re, b_im).
@@ -39,6 +46,15 @@ proc endpoint_class {pin} {
   return "other"
 }
 
+# A path end that an exception shaped, or that is not a single-cycle core_clk check
+proc is_shaped {end} {
+  set cycles [expr {[$end target_clk_time] / $::period}]
+  set shaped [expr {[$end is_path_delay] || [$end path_group_name] ne "core_clk" || [$end is_unconstrained]}]
+  if {$::side eq "max" && abs($cycles - 1.0) > 1e-6} { set shaped 1 }
+  if {$::side eq "min" && abs($cycles) > 1e-6} { set shaped 1 }
+  return $shaped
+}
+
 # Worst path end of each endpoint, with its capture edge in cycles and whether an exception shaped it
 proc worst_by_class {label from} {
   # Each start point alone, so that an exception on one pair can't hide behind another start's worse path
@@ -53,10 +69,7 @@ proc worst_by_class {label from} {
   foreach end $ends {
     set class [endpoint_class [$end pin]]
     set slack [$end slack]
-    set cycles [expr {[$end target_clk_time] / $::period}]
-    set shaped [expr {[$end is_path_delay] || [$end path_group_name] ne "core_clk" || [$end is_unconstrained]}]
-    if {$::side eq "max" && abs($cycles - 1.0) > 1e-6} { set shaped 1 }
-    if {$::side eq "min" && abs($cycles) > 1e-6} { set shaped 1 }
+    set shaped [is_shaped $end]
     if {$shaped} { incr excepted } else { incr plain }
     if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
       dict set worst $class [list $slack [get_full_name [$end pin]] [$end pin] $shaped]
@@ -70,6 +83,7 @@ proc worst_by_class {label from} {
     say [format "%-52s %9.1f  %s%s" $class [expr {$slack * 1e12}] $pin [expr {$shaped ? "  (EXCEPTION)" : ""}]]
   }
   if {$excepted} { incr ::failures }
+  dict set ::endpoints $label [lsort -unique [lmap end $ends { get_full_name [$end pin] }]]
   return $worst
 }
 
@@ -103,8 +117,41 @@ say "Parasitics: [expr {$::env(SPEF) ne "" ? $::env(SPEF) : "estimated from plac
 set stall_flops [get_cells {u_stall.hold_q$_SDFF_PP0_ u_cov_seq.in_need$_DFF_P_ u_egress.need$_DFF_P_}]
 if {[llength $stall_flops] != 3} { error "stall flops: found [llength $stall_flops] of 3" }
 set stall_clocks [get_pins -of_objects $stall_flops -filter "name == CLK"]
-set stall [worst_by_class "Stall (hold_q, in_need, out_need)" $stall_clocks]
-set gates [get_cells -filter "ref_name =~ ICG*" *]
+set stall_label "Stall (hold_q, in_need, out_need)"
+set stall [worst_by_class $stall_label $stall_clocks]
+
+# Macro clock gates, whose output reaches a macro clock pin through buffers and inverters
+proc clock_loads {net} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set inst [$pin instance]
+    set cell [get_lib_cells -of_objects $inst]
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+        lappend loads {*}[clock_loads [get_nets -of_objects $output]]
+      }
+    } else {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+set gates {}
+set macro_gates {}
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  set macro_pins {}
+  foreach load [clock_loads [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]] {
+    if {[string match fake* [get_property [$load instance] ref_name]]} { lappend macro_pins [get_full_name $load] }
+  }
+  if {[llength $macro_pins]} {
+    dict set macro_gates [get_full_name $gate] [list $gate $macro_pins]
+  } else {
+    lappend gates $gate
+  }
+}
+puts "macro clock gates: [dict size $macro_gates]"
+
+# The stall freezes every other clock gate
 set frozen 0
 foreach gate $gates {
   if {[dict exists $stall "clock gate [get_full_name $gate]"]} { incr frozen }
@@ -115,6 +162,90 @@ foreach gate $gates {
 }
 show_path "stall to a clock gate enable" $stall_clocks [worst_end $stall "clock gate *"]
 show_path "stall to a macro or its wrapper" $stall_clocks [worst_end $stall "macro *"]
+
+# Stall endpoints, written for a later layout to be held to
+set stall_ends [dict get $endpoints $stall_label]
+set check [expr {$side eq "max" ? "setup" : "hold"}]
+if {[info exists ::env(STALL_ENDPOINTS)] && $::env(STALL_ENDPOINTS) ne ""} {
+  set list_file [open $::env(STALL_ENDPOINTS) w]
+  puts $list_file "# stall endpoints\tcorner $corner\t$check\t[llength $stall_ends]"
+  puts $list_file [join $stall_ends \n]
+  close $list_file
+  puts "stall endpoints: [llength $stall_ends] written to $::env(STALL_ENDPOINTS)"
+}
+
+# Macro clock gate enables
+# Each gate's enable is taken at the gate's own clock pin, a gate delay ahead of the macro's.
+if {[dict size $macro_gates]} {
+  set macro_pins {}
+  foreach macro [get_cells -filter "ref_name =~ fake*" *] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      if {[get_property $pin is_clock]} { lappend macro_pins [get_full_name $pin] }
+    }
+  }
+  set gated [concat {*}[lmap {name entry} $macro_gates { lindex $entry 1 }]]
+  say ""
+  say "Macro clock gate enables: [dict size $macro_gates] gates on [llength [lsort -unique $gated]] of [llength $macro_pins] macro clock pins"
+  say [format "%-52s %9s  %-28s %s" "gate enable" "slack ps" "macro clock pin" "startpoint"]
+  set worst_gate {}
+  foreach name [lsort [dict keys $macro_gates]] {
+    lassign [dict get $macro_gates $name] gate pins
+    set enable [get_pins -of_objects $gate -filter "name == ENA"]
+    set ends [sta::find_timing_paths -to $enable -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      fail "macro clock gate enable [get_full_name $enable] has no constrained path"
+      continue
+    }
+    set end [lindex $ends 0]
+    set start [get_property [lindex [get_property $end points] 0] pin]
+    set shaped [is_shaped $end]
+    say [format "%-52s %9.1f  %-28s %s%s" [get_full_name $enable] [expr {[$end slack] * 1e12}] [join $pins ,] \
+           [get_full_name $start] [expr {$shaped ? "  (EXCEPTION)" : ""}]]
+    if {$shaped} { fail "[get_full_name $enable]: path shaped by an exception or not a single-cycle core_clk check" }
+    if {$worst_gate eq "" || [$end slack] < [lindex $worst_gate 0]} {
+      set worst_gate [list [$end slack] [get_full_name $enable] $enable $shaped $start]
+    }
+  }
+  foreach pin $macro_pins {
+    if {$pin ni $gated} { fail "macro clock pin $pin has no clock gate" }
+  }
+  if {$worst_gate ne ""} {
+    lassign $worst_gate slack pin object shaped start
+    say [format "%-52s %9.1f  %s" "macro clock gate enable" [expr {$slack * 1e12}] $pin]
+    show_path "a macro clock gate enable" $start $worst_gate
+  }
+}
+
+# The stall must reach the same endpoints as on the released layout, and no macro clock gate.
+# A layout with macro clock gates is held to the released list, and one held to that list must have gates.
+set reference ""
+if {[info exists ::env(STALL_ENDPOINTS_REF)]} { set reference $::env(STALL_ENDPOINTS_REF) }
+if {[dict size $macro_gates] || $reference ne ""} {
+  say ""
+  if {$reference eq ""} {
+    fail "stall endpoints: the layout has macro clock gates but no released endpoint list (STALL_ENDPOINTS_REF)"
+  } elseif {![file readable $reference]} {
+    fail "stall endpoints: no released list at $reference"
+  } else {
+    set list_file [open $reference]
+    set lines [split [string trimright [read $list_file] \n] \n]
+    close $list_file
+    set released [lrange $lines 1 end]
+    if {![regexp "^# stall endpoints\tcorner $corner\t$check\t(\\d+)\$" [lindex $lines 0] -> count] || $count != [llength $released]} {
+      fail "stall endpoints: $reference is not a list of [llength $released] endpoints at $corner ($check)"
+    } else {
+      set gained [lmap pin $stall_ends { if {$pin in $released} continue; set pin }]
+      set lost [lmap pin $released { if {$pin in $stall_ends} continue; set pin }]
+      say "Stall endpoints: [llength $stall_ends] on this layout, [llength $released] on the released layout, [llength $gained] gained, [llength $lost] lost"
+      foreach pin $gained { fail "stall gains endpoint $pin" }
+      foreach pin $lost { fail "stall loses endpoint $pin" }
+    }
+  }
+  if {![dict size $macro_gates]} { fail "macro clock gates: none found on a layout held to the released stall endpoints" }
+  foreach name [dict keys $macro_gates] {
+    if {[dict exists $stall "clock gate $name"]} { fail "stall reaches macro clock gate enable $name/ENA" }
+  }
+}
 
 # Iterate read to the lanes
 set iter_clock [get_pins {u_iter.u_macro/rclk}]
@@ -176,4 +307,4 @@ foreach line [split $text \n] {
 
 close $out
 puts "path report: $::env(REPORT), $failures failures"
-if {$failures} { error "$failures path classes missing or shaped by an exception" }
+if {$failures} { error "$failures path classes missing or shaped by an exception, or checks failed" }
