@@ -39,6 +39,9 @@ export PMI_GRADE := $(GRADE)
 -include tools/scan.mk
 -include tools/sim.mk
 -include model/model.mk
+-include eco/eco.mk
+-include eco/power.mk
+-include eco/checks.mk
 
 .PHONY: all bench ci signoff own_checks design
 
@@ -96,14 +99,20 @@ own_checks: check_floorplan
 SIGNOFF_DIR := $(BUILD)/signoff/$(NAME)
 PATH_DIR := $(LAYOUT_BUILD)/paths
 .PHONY: path_report timing_excerpt turnaround
+# The ECO's stall is held to the endpoint list of the released layout, which is written afresh first.
+STALL_REFERENCE_DIR := $(BUILD)/paths
 path_report: $(FLOW_SEQ)
+	$(if $(filter eco,$(VARIANT)),$(MAKE) --no-print-directory path_report VARIANT=)
 	@mkdir -p $(PATH_DIR)
 	for pair in slow:SS fast:FF; do corner=$${pair%:*}; tag=$${pair#*:}; \
 	  test -f $(SIGNOFF_DIR)/parasitics/$$tag.spef || { echo "no sign-off parasitics at $$tag" >&2; exit 1; }; \
 	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(FINAL_DB) \
 	    SPEF=$(CURDIR)/$(SIGNOFF_DIR)/parasitics/$$tag.spef REPORT=$(CURDIR)/$(PATH_DIR)/single_cycle_$$tag.rpt \
-	    $(LAYOUT_RUN) scripts/path_report.tcl > $(PATH_DIR)/single_cycle_$$tag.log 2>&1 || { tail -5 $(PATH_DIR)/single_cycle_$$tag.log; exit 1; }; \
-	  grep '^path report' $(PATH_DIR)/single_cycle_$$tag.log; \
+	    STALL_ENDPOINTS=$(CURDIR)/$(PATH_DIR)/stall_endpoints_$$tag.txt \
+	    $(if $(filter eco,$(VARIANT)),STALL_ENDPOINTS_REF=$(CURDIR)/$(STALL_REFERENCE_DIR)/stall_endpoints_$$tag.txt) \
+	    $(LAYOUT_RUN) scripts/path_report.tcl > $(PATH_DIR)/single_cycle_$$tag.log 2>&1 \
+	    || { grep '^FAIL' $(PATH_DIR)/single_cycle_$$tag.log; tail -2 $(PATH_DIR)/single_cycle_$$tag.log; exit 1; }; \
+	  grep -E '^(FAIL|macro clock gates|stall endpoints|path report)' $(PATH_DIR)/single_cycle_$$tag.log; \
 	done
 
 # Hold slack of every endpoint at FF under the flow's own parasitic estimates and under sign-off's,
