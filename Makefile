@@ -69,13 +69,29 @@ ci:
 	  -D layout_def=$(PLACE_DEF) --out $(BUILD)/signoff/ci
 	$(MAKE) GRADE=1200 place check_floorplan early
 
-# Layout from RTL to the ECO's GDS, the hand-off views and the picture, then the whole sign-off
+# Layout from RTL to the final GDS, the hand-off views and the picture, then the whole sign-off.
+# The 1.125 GHz grade signs off its released layout and the macro clock gating ECO built on it, each
+# with its own configuration and own checks; the hand-off views are the ECO's.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 # The hand-off's timing sessions (six SDCs, then the Liberty views' 162 arc and 6 pulse-width sessions of one thread each) run
 # side by side on every core
 SIGNOFF_FLAGS ?=
 HANDOFF_JOBS ?= $(shell nproc)
 signoff: $(DESIGN)
+ifeq ($(GRADE)$(VARIANT),1125)
+	$(MAKE) $(FINAL_GDS) image_final
+	$(MAKE) VARIANT=eco gating_synth
+	$(MAKE) VARIANT=eco $(GATE_BUILD)/final/pmi_engine.gds
+	$(MAKE) VARIANT=eco -j6 handoff_sdcs
+	$(MAKE) VARIANT=eco -j$(HANDOFF_JOBS) handoff_views
+	$(MAKE) VARIANT=eco signoff_layout
+	status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(NAME) || status=1; \
+	$(MAKE) own_checks || status=1; \
+	signoff run signoff/pmi_engine_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmi_engine_eco || status=1; \
+	$(MAKE) VARIANT=eco own_checks || status=1; \
+	exit $$status
+else
 	$(MAKE) $(FINAL_GDS)
 	$(MAKE) -j6 handoff_sdcs
 	$(MAKE) -j$(HANDOFF_JOBS) handoff_views
@@ -84,15 +100,18 @@ signoff: $(DESIGN)
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(NAME) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status
+endif
 
-# The project's own checks of what sign-off does not measure
-own_checks: check_floorplan
+# The project's own checks of what sign-off does not measure, on the layout of the grade or variant.
+# The released 1.125 GHz layout hands off no views, and the ECO is also held to its clock arrivals.
+own_checks: $(if $(VARIANT),,check_floorplan)
 	python3 scripts/check_vt_share.py $(FINAL_DEF)
 	$(MAKE) scan_sim SCAN_NETLIST=$(FINAL_DIR)/pmi_engine.v
-	$(MAKE) xcheck
+	$(MAKE) $(if $(VARIANT),gating_xcheck,xcheck)
 	$(MAKE) path_report
-	$(MAKE) check_views
-	$(MAKE) check_handoff
+	$(if $(VIEWS_DIR),$(MAKE) check_views)
+	$(if $(VIEWS_DIR),$(MAKE) check_handoff)
+	$(if $(VARIANT),$(MAKE) clock_compare)
 
 # Stall, broadcast and covariance paths on sign-off's parasitics, one corner a session; fails where an
 # exception reaches them
