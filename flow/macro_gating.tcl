@@ -73,42 +73,164 @@ proc stall_only {net {depth 0}} {
 }
 set stall_memo {}
 
+# Stall held inactive
+# The solver masks its eigenvector and iteration writes with the stall, so the stall also lies deeper in
+# those enables. A gate takes the enable with the stall held inactive: the cells between the stall and
+# the enable are copied with the stall's value at no stall, and each copy is reduced by its constant
+# inputs. Only plain AND, OR, NAND, NOR, inverter and buffer cells are taken apart.
+set new_cells {}
+set free_memo {}
+set copies {}
+
+proc add_cell {master name location} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$inst eq "NULL"} { error "no cell $master for $name" }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  lappend ::new_cells $inst
+  return $inst
+}
+
+proc cell_family {master} {
+  if {[regexp {^(AND|OR|NAND|NOR)([2-5])x} $master -> family inputs]} { return [list $family $inputs] }
+  if {[regexp {^(INV|BUF|HB\d)} $master -> family]} { return [list [expr {$family eq "INV" ? "INV" : "BUF"}] 1] }
+  return {}
+}
+
+# Value of a stall-only net at no stall: every stall register's Q low
+proc stall_value {net} {
+  set inst [[$net getFirstOutput] getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF)} $master]} {
+    return [expr {[[[$net getFirstOutput] getMTerm] getName] eq "QN"}]
+  }
+  set family [cell_family $master]
+  if {$family eq ""} { error "stall net [$net getName] is driven by $master, which the ECO does not evaluate" }
+  set values [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [stall_value [$iterm getNet]] : [continue]} }]
+  switch [lindex $family 0] {
+    AND { return [expr {0 ni $values}] }
+    NAND { return [expr {0 in $values}] }
+    OR { return [expr {1 in $values}] }
+    NOR { return [expr {1 ni $values}] }
+    INV { return [expr {![lindex $values 0]}] }
+    BUF { return [lindex $values 0] }
+  }
+}
+
+# The net, or a constant 0 or 1, equal to NET with the stall inactive
+proc stall_free {net name {depth 0}} {
+  set key [$net getName]
+  if {[dict exists $::free_memo $key]} { return [dict get $::free_memo $key] }
+  if {[stall_only $net]} {
+    set result [stall_value $net]
+    dict set ::free_memo $key $result
+    return $result
+  }
+  set result $net
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && $depth < 12} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|DFF|ICG)} $master] && ![[$inst getMaster] isBlock]} {
+      set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      set free [lmap iterm $inputs { stall_free [$iterm getNet] $name [expr {$depth + 1}] }]
+      if {$free ne [lmap iterm $inputs { $iterm getNet }]} {
+        set result [reduced_copy $inst $master $free $name]
+      }
+    }
+  }
+  dict set ::free_memo $key $result
+  return $result
+}
+
+proc reduced_copy {inst master inputs name} {
+  set family [cell_family $master]
+  if {$family eq ""} { error "the stall passes $master [$inst getName], which the ECO does not take apart" }
+  lassign $family kind
+  set signals [lmap input $inputs { expr {$input in {0 1} ? [continue] : $input} }]
+  set constants [lmap input $inputs { expr {$input in {0 1} ? $input : [continue]} }]
+  switch $kind {
+    AND - NAND { set controlling 0 }
+    OR - NOR { set controlling 1 }
+    default { set controlling "" }
+  }
+  set inverting [expr {$kind in {NAND NOR INV}}]
+  if {$controlling ne "" && $controlling in $constants} { return [expr {$controlling ^ $inverting}] }
+  if {![llength $signals]} {
+    set value [expr {$kind in {INV BUF} ? [lindex $constants 0] : !$controlling}]
+    return [expr {$value ^ $inverting}]
+  }
+  if {[llength $signals] == 1} {
+    if {!$inverting} { return [lindex $signals 0] }
+    set cell INVx1_ASAP7_75t_L
+  } else {
+    set cell [dict get $::reduced_cells $kind[llength $signals]]
+  }
+  set copy [add_cell $cell ${name}_[incr ::copy_count] [$inst getLocation]]
+  set output [odb::dbNet_create $::block [$copy getName]]
+  foreach signal $signals pin [lrange {A B C D E} 0 [expr {[llength $signals] - 1}]] {
+    [$copy findITerm $pin] connect $signal
+  }
+  [$copy findITerm Y] connect $output
+  lappend ::copies [list [$inst getName] $master [$copy getName] $cell]
+  return $output
+}
+set copy_count 0
+set reduced_cells {
+  AND2 AND2x2_ASAP7_75t_L AND3 AND3x1_ASAP7_75t_L AND4 AND4x1_ASAP7_75t_L
+  OR2 OR2x2_ASAP7_75t_L OR3 OR3x1_ASAP7_75t_L OR4 OR4x1_ASAP7_75t_L
+  NAND2 NAND2x1_ASAP7_75t_L NAND3 NAND3x1_ASAP7_75t_L NOR2 NOR2x1_ASAP7_75t_L NOR3 NOR3x1_ASAP7_75t_L
+}
+
 # Gate enables
 # A register file's wen_in is the wrapper's write enable. A RAM's ce_in and a register file's ren_in are
 # the access enable ORed with the stall, which synthesis mapped either as an OR2 (stall, enable) or as a
 # NAND2 of both inverted; the gate takes the enable before the OR, and an inverted one gets an inverter.
 set enable_pins {clk ce_in rclk ren_in wclk wen_in}
-set enable_inverter INVx2_ASAP7_75t_L
 set formed {}
 
 proc gate_enable {macro clock_pin} {
   set pin [$macro findITerm [dict get $::enable_pins $clock_pin]]
+  set wrapper [regsub {\.u_macro$} [$macro getName] {}]
+  set name ${wrapper}_[string map {_in ""} [[$pin getMTerm] getName]]
   set net [$pin getNet]
-  if {[[$pin getMTerm] getName] eq "wen_in"} { return $net }
+  set inverted 0
+  set cell [[[[$net getFirstOutput] getInst] getMaster] getName]
+  if {[[$pin getMTerm] getName] ne "wen_in"} {
+    set driver [[$net getFirstOutput] getInst]
+    set inputs [lmap input {A B} { [$driver findITerm $input] getNet }]
+    set stall_inputs [lmap input $inputs { expr {[stall_only $input] ? $input : [continue]} }]
+    if {[llength $stall_inputs] != 1} { error "[pin_name $pin]: $cell [$driver getName] has [llength $stall_inputs] stall inputs" }
+    set net [lindex $inputs [expr {[lindex $inputs 0] eq [lindex $stall_inputs 0]}]]
+    if {[string match NAND2* $cell]} {
+      set inverted 1
+    } elseif {![string match OR2* $cell]} {
+      error "[pin_name $pin]: enable ORed with the stall by $cell, which the ECO does not take apart"
+    }
+  }
 
-  set driver [[$net getFirstOutput] getInst]
-  set cell [[$driver getMaster] getName]
-  set inputs [lmap name {A B} { [$driver findITerm $name] getNet }]
-  set stall_inputs [lmap input $inputs { expr {[stall_only $input] ? $input : [continue]} }]
-  if {[llength $stall_inputs] != 1} { error "[pin_name $pin]: $cell [$driver getName] has [llength $stall_inputs] stall inputs" }
-  set enable [lindex $inputs [expr {[lindex $inputs 0] eq [lindex $stall_inputs 0]}]]
-
-  if {[string match OR2* $cell]} { return $enable }
-  if {![string match NAND2* $cell]} { error "[pin_name $pin]: enable ORed with the stall by $cell, which the ECO does not take apart" }
-
-  # Inverted enable: the inverter's input where there is one, else a new inverter beside the NAND
-  set source [[$enable getFirstOutput] getInst]
-  if {[string match INV* [[$source getMaster] getName]]} { return [[$source findITerm A] getNet] }
-  set name [regsub {\.u_macro$} [$macro getName] {}]_[string map {_in ""} [[$pin getMTerm] getName]]
-  set inverter [odb::dbInst_create $::block [$::db findMaster $::enable_inverter] ${name}_inverter]
-  set formed_net [odb::dbNet_create $::block $name]
-  [$inverter findITerm A] connect $enable
-  [$inverter findITerm Y] connect $formed_net
-  $inverter setLocation {*}[$driver getLocation]
-  $inverter setPlacementStatus PLACED
-  lappend ::formed [list [pin_name $pin] $cell [$driver getName] [$inverter getName]]
-  return $formed_net
+  set copied [llength $::new_cells]
+  set enable [stall_free $net $name]
+  if {$enable in {0 1}} { error "[pin_name $pin]: the enable is constant with the stall inactive" }
+  if {$inverted} {
+    # Inverted enable: the inverter's input where there is one, else a new inverter beside the driver
+    set source [[$enable getFirstOutput] getInst]
+    if {[string match INV* [[$source getMaster] getName]]} {
+      set enable [[$source findITerm A] getNet]
+    } else {
+      set inverter [add_cell $::enable_inverter ${name}_inverter [$source getLocation]]
+      set formed_net [odb::dbNet_create $::block $name]
+      [$inverter findITerm A] connect $enable
+      [$inverter findITerm Y] connect $formed_net
+      set enable $formed_net
+    }
+  }
+  if {[llength $::new_cells] > $copied} {
+    lappend ::formed [list [pin_name $pin] $cell [lmap inst [lrange $::new_cells $copied end] { $inst getName }]]
+  }
+  return $enable
 }
+set enable_inverter INVx2_ASAP7_75t_L
 
 # Test enable
 # Each gate takes scan_en from the nearest net that already drives a clock gate's SE pin.
@@ -170,7 +292,7 @@ dict for {macro_name iterms} $macros {
   foreach iterm $iterms {
     set clock_pin [[$iterm getMTerm] getName]
     set name ${wrapper}_${clock_pin}_gate
-    set gate [odb::dbInst_create $block $gate_master $name]
+    set gate [add_cell [$gate_master getName] $name [list [expr {$x + $index * $step}] $y]]
     if {$index == 0} {
       set net $clock_net
     } else {
@@ -186,8 +308,6 @@ dict for {macro_name iterms} $macros {
     $test_enable setDoNotTouch 0
     [$gate findITerm SE] connect $test_enable
     $test_enable setDoNotTouch 1
-    $gate setLocation [expr {$x + $index * $step}] $y
-    $gate setPlacementStatus PLACED
     foreach touched_net [list $net $enable $test_enable] { dict set touched [$touched_net getName] $touched_net }
     lappend gates [list $name [pin_name $iterm] [$parent getName] [$enable getName] [$test_enable getName]]
     incr index
@@ -197,20 +317,16 @@ global_connect
 
 foreach gate $gates { puts "clock gate [join $gate { }]" }
 foreach buffer $removed { puts "clock buffer removed [join $buffer { }]" }
-foreach inverter $formed { puts "enable formed [join $inverter { }]" }
-puts "clock gates: [llength $gates], buffers removed: [llength $removed], enables formed: [llength $formed]"
+foreach enable $formed { puts "enable formed [join $enable { }]" }
+foreach copy $copies { puts "stall-free copy [join $copy { }]" }
+puts "clock gates: [llength $gates], buffers removed: [llength $removed], enables formed: [llength $formed], cells added: [llength $new_cells]"
 
 # Legalization of the new cells alone
 remove_fillers
 global_route -start_incremental
-set new_cells {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-  if {[string match *_gate [$inst getName]] || [string match *_inverter [$inst getName]]} {
-    lappend new_cells $inst
-  } else {
-    $inst setPlacementStatus LOCKED
-  }
+  if {[[$inst getMaster] isBlock] || [$inst isFixed] || $inst in $new_cells} continue
+  $inst setPlacementStatus LOCKED
 }
 detailed_placement
 foreach inst [$block getInsts] {
