@@ -166,8 +166,9 @@ proc reduced_copy {inst master inputs name} {
   } else {
     set cell [dict get $::reduced_cells $kind[llength $signals]]
   }
-  set copy [add_cell $cell ${name}_[incr ::copy_count] [$inst getLocation]]
-  set output [odb::dbNet_create $::block [$copy getName]]
+  incr ::copy_count
+  set copy [add_cell $cell ${name}_copy_$::copy_count [$inst getLocation]]
+  set output [odb::dbNet_create $::block ${name}_stall_free_$::copy_count]
   foreach signal $signals pin [lrange {A B C D E} 0 [expr {[llength $signals] - 1}]] {
     [$copy findITerm $pin] connect $signal
   }

@@ -166,3 +166,65 @@ built = "build/gating/handoff/pmi_engine_shift_fast.sdc"
 committed = "views/pmi_engine_north_pins.txt"
 built = "build/gating/handoff/pmi_engine_north_pins.txt"
 
+# Faults for the ECO's own checks and its hand-off
+[[fault]]
+name = "moved_start_cell"
+build = "python3 tests/faults/move_cell.py build/gating/final/pmi_engine.def _097315_ 2"
+fails = "frozen"
+release = true
+needs = ["build/final/pmi_engine.def", "build/gating/final/pmi_engine.def"]
+
+[[fault]]
+name = "macro_gate_write_enable"
+patch = "tests/faults/macro_gate_write_enable.patch"
+build = "make VARIANT=eco gating_design"
+fails = "bench"
+
+[[fault]]
+name = "slvt_overshare"
+build = "python3 tests/faults/slvt_swap.py build/gating/final/pmi_engine.def 35"
+command = "python3 scripts/check_vt_share.py build/gating/final/pmi_engine.def"
+says = "FAIL SLVT"
+release = true
+needs = ["build/gating/final/pmi_engine.def"]
+
+[[fault]]
+name = "crossed_chains"
+build = "python3 tests/faults/cross_chains.py build/gating/final/pmi_engine.v build/place/place.log 2 5"
+command = "make scan_sim SCAN_NETLIST=build/gating/final/pmi_engine.v"
+says = "SCAN FAIL: 2 of 9 chains"
+release = true
+needs = ["build/gating/final/pmi_engine.v"]
+
+[[fault]]
+name = "egress_lost_reset"
+patch = "tests/faults/egress_lost_reset.patch"
+command = "make VARIANT=eco gating_xcheck"
+says = "m_axis_tvalid is x"
+
+[[fault]]
+name = "swapped_reference"
+build = "python3 tests/faults/swap_reference.py build/gating/handoff/pmi_engine_func_slow.sdc build/gating/handoff/pmi_engine_func_fast.sdc"
+command = "make check_handoff_sdc VARIANT=eco HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=slow"
+says = "FAIL hand-off timing against constraints"
+needs = ["build/gating/final/pmi_engine.v", "build/gating/handoff/work/pmi_engine.spef",
+         "build/gating/handoff/pmi_engine_func_slow.sdc", "build/gating/handoff/pmi_engine_func_fast.sdc",
+         "build/gating/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/gating/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]
+
+[[fault]]
+name = "moved_arc"
+build = "python3 tests/faults/move_arc.py build/gating/handoff/pmi_engine_slow.lib apb_paddr[0] 2"
+command = "make check_handoff_view VARIANT=eco HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=slow"
+says = "FAIL Liberty port arcs against the netlist"
+needs = ["build/gating/final/pmi_engine.v", "build/gating/handoff/work/pmi_engine.v", "build/gating/handoff/work/pmi_engine.spef",
+         "build/gating/handoff/pmi_engine_func_slow.sdc", "build/gating/handoff/pmi_engine_slow.lib",
+         "build/gating/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/gating/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]
+
+[[fault]]
+name = "moved_width"
+build = "python3 tests/faults/move_arc.py build/gating/handoff/pmi_engine_slow.lib core_clk 2 width"
+command = "make check_handoff_view VARIANT=eco HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=slow"
+says = "FAIL pulse width against the netlist"
+needs = ["build/gating/final/pmi_engine.v", "build/gating/handoff/work/pmi_engine.v", "build/gating/handoff/work/pmi_engine.spef",
+         "build/gating/handoff/pmi_engine_func_slow.sdc", "build/gating/handoff/pmi_engine_slow.lib",
+         "build/gating/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/gating/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]
