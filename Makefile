@@ -61,13 +61,15 @@ bench: $(DESIGN)
 # Model tests, the flow through placement with its floorplan check, equivalence, the early
 # sign-off run, and sign-off's function checks with the outline goals on the placed layout
 # (the early run judges no goals); then the 1.2 GHz grade through placement, its floorplan
-# check and its early run
+# check and its early run, and the macro clock gating ECO's testbench on the patched RTL
 ci:
 	python3 -m pytest -q model/test_model.py
 	$(MAKE) place check_floorplan equivalence early
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,placement,goals \
 	  -D layout_def=$(PLACE_DEF) --out $(BUILD)/signoff/ci
 	$(MAKE) GRADE=1200 place check_floorplan early
+	$(MAKE) VARIANT=eco gating_design
+	signoff run signoff/pmi_engine_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco
 
 # Layout from RTL to the final GDS, the hand-off views and the picture, then the whole sign-off.
 # The 1.125 GHz grade signs off its released layout and the macro clock gating ECO built on it, each
