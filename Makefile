@@ -113,6 +113,7 @@ own_checks: $(if $(VARIANT),,check_floorplan)
 	$(MAKE) path_report
 	$(if $(VIEWS_DIR),$(MAKE) check_views)
 	$(if $(VIEWS_DIR),$(MAKE) check_handoff)
+	$(if $(VARIANT),$(MAKE) gating_enable_cone)
 	$(if $(VARIANT),$(MAKE) clock_compare)
 
 # Stall, broadcast and covariance paths on sign-off's parasitics, one corner a session; fails where an

@@ -49,3 +49,8 @@ gating_synth: $(GATE_DESIGN)
 # Four-state reset check on the patched copy
 gating_xcheck: $(GATE_DESIGN)
 	$(MAKE) xcheck SIM_DIR=$(GATE_BUILD)/sim RTL_FILES="$$($(DESIGN_FILES) $(GATE_DESIGN))"
+
+# No gate enable of the synthesized patch has a stall register in its cone
+.PHONY: gating_enable_cone
+gating_enable_cone: gating_synth
+	python3 scripts/gate_enable_cone.py $(GATE_BUILD)/synth/pmi_engine.v --gates 11
