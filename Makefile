@@ -77,7 +77,10 @@ ci:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 # The hand-off's timing sessions (six SDCs, then the Liberty views' 162 arc and 6 pulse-width sessions of one thread each) run
 # side by side on every core
+# SIGNOFF_JOBS caps the cores of each sign-off run, so that a second run beside it fits in memory
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?=
+SIGNOFF_JOBS_FLAG = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 HANDOFF_JOBS ?= $(shell nproc)
 signoff: $(DESIGN)
 ifeq ($(GRADE)$(VARIANT),1125)
@@ -88,9 +91,9 @@ ifeq ($(GRADE)$(VARIANT),1125)
 	$(MAKE) VARIANT=eco -j$(HANDOFF_JOBS) handoff_views
 	$(MAKE) VARIANT=eco signoff_layout
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(NAME) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(BUILD)/signoff/$(NAME) || status=1; \
 	$(MAKE) own_checks || status=1; \
-	signoff run signoff/pmi_engine_eco.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmi_engine_eco || status=1; \
+	signoff run signoff/pmi_engine_eco.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(BUILD)/signoff/pmi_engine_eco || status=1; \
 	$(MAKE) VARIANT=eco own_checks || status=1; \
 	exit $$status
 else
@@ -99,7 +102,7 @@ else
 	$(MAKE) -j$(HANDOFF_JOBS) handoff_views
 	$(MAKE) signoff_layout
 	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(NAME) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(BUILD)/signoff/$(NAME) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	exit $$status
 endif
