@@ -330,6 +330,15 @@ repeats its last access as a read (enable high, write enable low, the last
 address), so the word read in the cycle before the stall is still on the
 macro's output when the pipeline resumes, and a pending write waits.
 
+With the macro clock gating of the 1.125 GHz grade (section Macro clock
+gating) a macro gets an edge only when its access is enabled, and the replay
+works as before. While the stall is asserted, a macro whose frozen access is
+enabled gets an edge and replays its last read through its unchanged pins. A
+macro whose frozen access is not enabled gets no edge, so its read word simply
+stays. Without the gates such a macro took the edge with its enable low, which
+left its read word unknown in the project's models, and no consumer used that
+word. The stall therefore gains no endpoint.
+
 The ingress beat register and the estimate buffer's write port are not frozen
 by the stall, so an accepted beat is always written and the ingress need
 clears itself as the slot fills. ``hold_q`` also lowers ``s_axis_tready``. The
@@ -565,6 +574,68 @@ the stream input nets untouched, because padded there to 10 ps on an estimate
 and then up to a buffer's step beyond, they kept 17 ps at the median at
 sign-off where 8 ps would do. The beat registers still take their clock about
 5 ps (FF) after the mean, which the tree builder does not remove (run 017).
+
+Macro clock gating
+------------------
+
+From release 1.5 the 1.125 GHz grade clocks each of its 11 macro clock pins
+through a clock gate of its own. The macro views charge 1.345 pJ on every edge
+of a clock pin, whether the macro is enabled or not, and with all 11 pins
+clocked in every cycle that is 33.3 mW of the 62.3 mW that the SRAMs draw on
+the workload. Most macros are idle in most cycles of a report (the eigenvector
+RAMs, for example, work only at the end of a solve, in the beam fit and in the
+quantization). A real SRAM charges less for an edge with its enable low, so the
+saving rests on the estimate views.
+
+The gating is a functional ECO on the routed layout of release 1.4 (the final
+DEF of run 019), and the locked RTL is unchanged. A patch in ``eco/`` adds the
+gates to the macro wrappers of a copy of the RTL, and that copy is synthesized
+as the reference of the ECO's equivalence check. The 1.2 GHz grade keeps its
+release 1.4 layout and has no macro gating.
+
+==========================================  =========  ==============================  ======================
+Macro                                       Clock pin  Gate enable                     Gate cell
+==========================================  =========  ==============================  ======================
+``u_cov_sb0/1``, ``u_cov_wb0/1``            ``clk``    ``ce``                          ICGx8DC_ASAP7_75t_SL
+``u_eig0`` to 2                             ``clk``    ``ce``, stall held inactive     ICGx8DC_ASAP7_75t_SL
+``u_est_buf``                               ``rclk``   ``ren``                         ICGx5_ASAP7_75t_SL
+``u_est_buf``                               ``wclk``   ``wen``                         ICGx5_ASAP7_75t_SL
+``u_iter``                                  ``rclk``   ``ren``                         ICGx4_ASAP7_75t_SL
+``u_iter``                                  ``wclk``   ``wen``, stall held inactive    ICGx4_ASAP7_75t_SL
+==========================================  =========  ==============================  ======================
+
+A RAM's gate is enabled by its access enable before the stall is ORed in
+(``ce``), and a register file's read and write gates by ``ren`` and ``wen``.
+The solver masks the eigenvector writes and the iteration store's write with
+the stall, so the stall also lies inside those enables. Their gates take the
+enable with the stall held inactive, so that no gate enable becomes an
+endpoint of the stall. In the layout the cells between the stall and each such
+enable are copied with the stall at its inactive value and reduced by their
+constant inputs (seven copies). Where synthesis kept ``ce`` only inverted,
+ahead of a NAND that forms the stall OR, the gate takes it through an inverter
+(five gates). The test enable of every gate is ``scan_en``, as for the other 81
+gates, so scan shift clocks the macros as before. Every data, address and
+enable pin of a macro keeps its net.
+
+Each gate is placed where its macro's clock buffer (BUFx12) stood, and the
+gate is sized so that the macro clock pin's arrival at SS and at FF stays
+within 5 ps of the released layout's. A RAM's buffer drove one pin, and an
+ICGx5 there came out 17 ps late at SS, so the RAMs take the SLVT gate, which
+is fast enough to make up for its heavier clock pin on the parent net. A
+register file's buffer drove both of its pins, so a smaller gate on each pin
+lands near the old arrival. The 5 ps bound does not protect hold by itself,
+because many macro inputs were repaired to just their margin and the reroute
+moves neighbouring clock wires. The ECO therefore re-times every clock sink at
+SS and FF against the released layout and ends with the released ECO's hold
+repair in shift and func, at its 8 ps margin. A gate's enable is timed at the
+gate's own clock pin, one gate delay ahead of the macro's, so ``ce`` and
+``ren`` lose that much setup slack.
+
+The ECO removes the nine buffers, inserts the gates and their enable logic,
+legalizes the new cells with every other cell locked, routes the nets on the
+new cells again, repairs hold and fills. Its sign-off configuration holds the
+ports, pins, pin order, outline and placement to the released layout, with
+the nine buffers excepted, and sets goals on the workload power.
 
 RTL freeze
 ----------
