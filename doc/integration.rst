@@ -7,6 +7,14 @@ specified in the PMI engine interface specification. This page gives what the
 integrator needs to place, clock, power, test and time the block, with figures
 from the layout of run 019, which the flow rebuilds from a clean checkout.
 
+In release 1.5 the 1.125 GHz grade is handed over with macro clock gating
+(the specification's section Macro clock gating), a functional ECO on that
+layout that keeps its outline, pins, ports and every placed cell but the nine
+macro clock buffers. The views in ``views/`` are the ECO layout's, and the
+figures that the ECO changes (clock arrivals, power and the views) come from
+run 027. The 1.2 GHz grade keeps its release 1.4 layout and has no macro
+gating.
+
 The block comes in two speed grades, 1.125 GHz and 1.2 GHz (``core_clk`` at
 889 and 833 ps), built from the same RTL on the same outline, pins, macros and
 scan chains (``make GRADE=1200`` builds the second in ``build/1200/``). Either
@@ -53,21 +61,25 @@ Port budgets count from the mean clock arrival at the block's own registers
 (clock gates and macros left out), so the integrator balances the top's clock
 to that mean, not to the clock pin. The means are:
 
-==========================  ==========  ==========  ==========
-Clock, grade (run)          SS          TT          FF
-==========================  ==========  ==========  ==========
-``core_clk``, 1.125 (019)   248.3 ps    181.1 ps    142.9 ps
-``core_clk``, 1.2 (023)     248.2 ps    181.4 ps    143.2 ps
-``apb_clk``, 1.125 (019)    75.8 ps     55.6 ps     43.8 ps
-``apb_clk``, 1.2 (023)      81.4 ps     60.4 ps     47.9 ps
-==========================  ==========  ==========  ==========
+=========================  ==============================  ==============================  ==============================
+Clock, grade (run)         SS                              TT                              FF
+=========================  ==============================  ==============================  ==============================
+``core_clk``, 1.125 (027)  @@FIGURE eco_core_mean_ss@@ ps  @@FIGURE eco_core_mean_tt@@ ps  @@FIGURE eco_core_mean_ff@@ ps
+``core_clk``, 1.2 (023)    248.2 ps                        181.4 ps                        143.2 ps
+``apb_clk``, 1.125 (027)   @@FIGURE eco_apb_mean_ss@@ ps   @@FIGURE eco_apb_mean_tt@@ ps   @@FIGURE eco_apb_mean_ff@@ ps
+``apb_clk``, 1.2 (023)     81.4 ps                         60.4 ps                         47.9 ps
+=========================  ==============================  ==============================  ==============================
 
-The core clock tree has 45.7 ps of skew (40.9 ps at 1.2 GHz), and its port
-registers arrive within 23.5 ps of the mean (21.8 ps). The worst slew at a
-register clock pin is 45.2 ps at TT (40.1 ps).
-The SRAMs are clocked from one level below the root buffer, through twins of
-that level's drivers, 20 to 45 ps (SS) ahead of the registers that write them,
-which covers most of their input hold.
+The core clock tree has @@FIGURE eco_clock_skew@@ ps of skew (40.9 ps at
+1.2 GHz), and its port registers arrive within @@FIGURE eco_port_skew@@ ps of
+the mean (21.8 ps). The worst slew at a register clock pin is
+@@FIGURE eco_clock_slew@@ ps at TT (40.1 ps). The SRAMs are clocked from one
+level below the root buffer, through twins of that level's drivers, 20 to
+45 ps (SS) ahead of the registers that write them, which covers most of their
+input hold. At 1.125 GHz each macro clock pin then has a clock gate of its
+own where the macro's buffer stood, and every macro clock pin arrives within
+@@FIGURE eco_macro_arrival_move@@ ps of the release 1.4 layout at SS and FF
+(``make clock_compare``).
 
 ===============================  ================  ================  ===============  ==========
 Ports                            Input             Output            Clock            Load
@@ -147,14 +159,25 @@ height of the core: 18 of ``VDD`` and 19 of ``VSS``, each 0.544 um wide, every
 10.8 um for each net, interleaved (the second table under the pins above gives
 their places). The modem's M8 straps land on them.
 
-On the sustained workload the block draws 72.6 mW at TT, 62.3 mW of it in the
-SRAMs (an estimate, since their views are typical only). Fed over all its M7
-pins, its own static drop is 0.98% of the supply on ``VDD`` (6.9 mV) and 0.86%
-on ``VSS``, against a limit of 2% per rail. At 1.2 GHz it draws 77.4 mW, 66.4 mW
+On the sustained workload the 1.125 GHz grade with macro clock gating draws
+@@FIGURE eco_power_mw@@ mW at TT, @@FIGURE eco_sram_power_mw@@ mW of it in the
+SRAMs (run 027). Without the gates it drew 72.6 mW, 62.3 mW of it in the SRAMs
+(run 019), and the gates were predicted to bring that to 44.9 and 34.8 mW from
+each macro clock pin's enabled cycles in the workload. Fed over all its M7
+pins, its own static drop is @@FIGURE eco_drop_vdd@@% of the supply on
+``VDD`` and @@FIGURE eco_drop_vss@@% on ``VSS``, against a limit of 2% per
+rail. At 1.2 GHz, which has no macro gating, the block draws 77.4 mW, 66.4 mW
 of it in the SRAMs, whose estimates scale with the clock, and drops 1.05% on
 ``VDD`` (7.3 mV) and 0.92% on ``VSS`` (run 023). The drop through the modem's
 M8 and M9 comes on top, so the chip's budget for the block's rails is this
 share plus the grid's.
+
+Every SRAM figure is an estimate, since the views are typical only, and the
+saving of the macro clock gating rests on them in particular. Their clock
+energy (1.345 pJ an edge) ignores the enable, so every idle edge that a gate
+removes counts in full. A real SRAM charges less for an edge with its enable
+low, so the saving on the real macros will be smaller, and the real figure
+must be taken from the memory provider's views.
 
 Hand-off views
 --------------
@@ -162,8 +185,10 @@ Hand-off views
 The block is handed over as the files below. ``make handoff_views`` builds the
 committed views from the final layout, before the sign-off run, and
 ``make views`` copies them into ``views/``, where sign-off's ``rebuilt`` check
-holds them equal to a fresh build. After the whole sign-off run,
-``make handoff`` adds the GDS, the netlist and the parasitics that sign-off
+holds them equal to a fresh build. The 1.125 GHz views are built from the
+macro clock gating layout (``make VARIANT=eco handoff_views``, in
+``build/gating/``) and compared by the ECO's sign-off configuration. After
+the whole sign-off run, ``make handoff`` adds the GDS, the netlist and the parasitics that sign-off
 timed to ``build/handoff/``, and it stops if that run read another layout.
 ``make check_handoff`` times the hand-off as an integrator would and compares
 it with sign-off, and ``make check_views`` checks the views' pins and ports
@@ -241,14 +266,14 @@ being timed. The two modes name the same registers:
      - ``core_clk``
      - ``apb_clk``
    * - 1.125 GHz, SS
-     - ``u_solver.u_re[0][1]$_DFF_P_/CLK``
-     - ``u_regs.shadow_thresh[12]$_DFFE_PP_/CLK``
+     - @@FIGURE eco_core_reference_ss@@
+     - @@FIGURE eco_apb_reference_ss@@
    * - 1.125 GHz, TT
-     - ``u_solver.g_square[1].u_re.partial[1][7]$_DFF_P_/CLK``
-     - ``u_regs.status_copy[2]$_DFFE_PP_/CLK``
+     - @@FIGURE eco_core_reference_tt@@
+     - @@FIGURE eco_apb_reference_tt@@
    * - 1.125 GHz, FF
-     - ``g_lane[1].u_lane.row_im[20]$_DFFE_PP_/CLK``
-     - ``u_regs.status_copy[15]$_DFFE_PP_/CLK``
+     - @@FIGURE eco_core_reference_ff@@
+     - @@FIGURE eco_apb_reference_ff@@
    * - 1.2 GHz, SS
      - ``u_solver.g_pair[10].stored_y_re[0][4]$_DFF_P_/CLK``
      - ``u_regs.shadow_thresh[18]$_DFFE_PP_/CLK``
@@ -259,6 +284,7 @@ being timed. The two modes name the same registers:
      - ``u_solver.g_pair[1].stored_y_re[0][30]$_DFF_P_/CLK``
      - ``u_regs.status_copy[15]$_DFFE_PP_/CLK``
 
+The 1.125 GHz rows are those of the macro clock gating layout (run 027).
 Every budget is stated as ``-clock CLOCK -reference_pin`` that register's
 clock pin, the clocks are propagated, and nothing is sourced. Times are in ps
 and capacitances in fF, as in the ASAP7 libraries.
@@ -337,7 +363,10 @@ pulse on the view's top with the netlist's, at the same bound. In run 024
 none of the 16,986 port figures of either grade is more than 1 ps apart, and
 the 48 pulse-width figures lie within 0.51 ps. 2,508 port figures of the
 1.125 GHz grade are optimistic by up to 0.54 ps and 4,307 of the 1.2 GHz
-grade's by up to 0.14 ps.
+grade's by up to 0.14 ps. In run 027 the views of the macro clock gating
+layout had @@FIGURE eco_handoff_over@@ of @@FIGURE eco_handoff_figures@@ port
+figures more than 1 ps apart, and their pulse-width figures lay within
+@@FIGURE eco_handoff_width_ps@@ ps.
 
 The pulse-width figures lie 2.6 ps from sign-off's, because sign-off keeps the
 SDC's driving cell (BUFx4_ASAP7_75t_L) on the clock ports, while the views and
