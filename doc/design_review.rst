@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-set of cases came later from a reading of the plan alone. Every case below held
-against the plan as first written, and the plan and the specification were
-changed before the RTL was written. The last column names the testbench run
+set of cases came later from a reading of the plan alone. Every case of these
+two reviews held against the plan as first written, and the plan and the
+specification were changed before the RTL was written. The macro clock gating
+of release 1.5 was reviewed in the same way before its ECO was built. The last column names the testbench run
 (``+test=NAME``) or flow run that shows each case handled.
 
 First review
@@ -132,6 +133,79 @@ Second review
      - high
      - Every subband entry is saturated to 32 bits at each write-back.
      - ``saturation`` (70 full-scale vectors in one subband), bit-exact
+
+Review of the macro clock gating
+--------------------------------
+
+The macro clock gating of release 1.5 changes the clocking of the frozen
+layout, so its plan had a review of its own before the ECO was built. One
+reader who had no part in the change took the requirements, the whole plan
+and the kit's macro and clock-gate Liberty files, and worked cases through the
+new section. Each case was checked against the kit's files or by arithmetic
+before the plan was changed, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A 5 ps bound on each macro's clock arrival does not protect hold. A
+       macro input needs 50 ps of hold and 8 ps of uncertainty, the early
+       macro clock gives only 10 to 24 ps of lead at FF, and the released hold
+       repair left many of about 1,500 macro inputs near their margin. An
+       ICGx4 in place of a BUFx4f is about 1.7 ps later at FF, so an input at
+       +1 ps goes to -0.7 ps, and with every other cell locked and no repair
+       nothing mends it.
+     - medium (high if the released worst macro input hold slack at FF is
+       under 5 ps)
+     - The ECO ends with a hold repair round of delay cells in shift and
+       func, at the released design's 8 ps margin, on the macro inputs and on
+       every endpoint whose clock moved. The 5 ps bound stays as the aim of
+       the gate sizing.
+     - the ECO's sign-off hold at FF in both modes, and the table of each
+       macro's input hold slack before and after in run 027
+   * - Rerouting only the touched nets is not what the router does. It also
+       moves neighbouring wires and clock trunks, and slack moved by up to
+       7 ps after such a reroute. A gate's clock pin loads its parent net
+       with 2 to 6 fF against about 1 fF for the buffer it replaces, which
+       delays the other sinks of that net by about 2 ps at SS, and a launching
+       register clocked 3 ps early costs hold as a late macro clock does. The
+       plan looked only at the 11 macro clock pins.
+     - medium
+     - The ECO re-times every clock sink at SS and FF against the released
+       layout, each gate is sized on the arrival that it gives with its own
+       pin on the parent net, and the hold round covers what moved.
+     - the clock arrival comparison of every sink against the released
+       layout (``make clock_compare``, ``scripts/compare_clock_arrivals.py``)
+       in run 027, and the sign-off hold check
+   * - With ``ce_in`` (the access enable ORed with the stall) as the gate
+       enable, every RAM and both read ports get an edge in every stall
+       cycle, busy or idle, and in the hold run the nine read-side pins keep
+       about 6.8 mW. The stall would also gain 11 endpoints whose setup is
+       taken one gate delay ahead of the macro, 55 to 70 ps earlier than at
+       the macro's own enable, on a path that the requirements name as a
+       known risk.
+     - low
+     - The ``clk`` and ``rclk`` gates take the access enable before the
+       stall OR (``ce``, ``ren``) and the ``wclk`` gates take ``wen``. Where
+       the solver masks a write with the stall (the eigenvector RAMs and the
+       iteration store's write), the gate takes the enable from a copy of its
+       cells with the stall held inactive. A frozen access that is enabled
+       still replays through the unchanged macro pins, and one that is not
+       keeps its read word because no edge comes.
+     - ``hold`` bit-exact against the model on the patched RTL, gate-level
+       simulation of the ECO netlist, and ``make path_report VARIANT=eco``,
+       in which the stall gains no endpoint
+
+The same reading found these sound: a gated macro in a read, a write, a
+stall and its first and last cycles, the first cycle after either reset, the
+register files' separate read and write gates, a write and a read to one
+address, scan shift through ``scan_en``, and the power arithmetic (27.5 mW of
+fixed estimates and 33.3 mW of clock pin energy). ICGx1 to ICGx3 miss the
+60 ps clock slew into a macro's 27 fF, and ICGx5 to ICGx8DC meet it.
 
 Decisions in the implementation
 -------------------------------
