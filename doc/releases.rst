@@ -1,6 +1,113 @@
 Release notes
 =============
 
+1.5
+---
+
+Released on @@FIGURE release_date@@ from commit @@FIGURE release_commit@@, by
+the release run (run 029): a fresh clone built from an empty folder with
+``make signoff SIGNOFF_FLAGS=--release``, which builds the released
+1.125 GHz layout and the macro clock gating ECO on it and signs off both. The
+released layout's configuration gave @@FIGURE release_verdict_released@@ and
+the ECO's @@FIGURE release_verdict_eco@@ (@@FIGURE release_checks_eco@@
+checks, faults @@FIGURE release_faults_eco@@, rebuilt
+@@FIGURE release_rebuilt_eco@@), and ``make signoff`` exited
+@@FIGURE release_exit@@.
+
+=======================  ================================  =================  ===============  =============
+Layout                   Sign-off configuration            Build folder       Development run  Release run
+=======================  ================================  =================  ===============  =============
+1.125 GHz, released      ``signoff/pmi_engine.toml``       ``build/``         run 019          run 029
+1.125 GHz, macro gating  ``signoff/pmi_engine_eco.toml``   ``build/gating/``  run 027          run 029
+1.2 GHz, unchanged       ``signoff/pmi_engine_1200.toml``  ``build/1200/``    run 023          run 026 (1.4)
+=======================  ================================  =================  ===============  =============
+
+This release gates the SRAM clocks of the 1.125 GHz grade of release 1.4
+(commit 3ba6938), as a functional ECO on its routed layout, the final DEF of
+run 019 (MD5 beginning 4dffa6af). The locked RTL (commit 1d6ed9c), the
+outline, the pins, the scan chains and every target stay as they were. The 1.2 GHz grade
+keeps its release 1.4 layout, views and release run (run 026) and has no
+macro gating.
+
+* Each of the 11 macro clock pins (``clk`` of the seven RAMs, ``rclk`` and
+  ``wclk`` of ``u_est_buf`` and ``u_iter``) has a clock gate of its own,
+  enabled by the macro's access enable before the stall OR (``ce``), by
+  ``ren`` or by ``wen``, with ``scan_en`` as its test enable. The RTL change
+  is ``eco/macro_clock_gating.patch``, which make applies to a copy of the
+  locked RTL in ``build/gating/rtl``, and that copy is synthesized as the
+  reference of the ECO's equivalence check.
+* Where the solver masks a write with the stall (the eigenvector RAMs and
+  the iteration store's write), the gate's enable is formed again from a copy
+  of its cells with the stall held inactive (seven copies), so the stall gains
+  no endpoint. Five ``ce`` nets that existed only inverted get an inverter.
+* The layout ECO (``flow/macro_gating.tcl``) replaces the nine macro clock
+  buffers (BUFx12) by the 11 gates at the buffers' places: ICGx8DC at the
+  seven RAMs, ICGx5 at ``u_est_buf`` and ICGx4 at ``u_iter``, sized by
+  measured arrival. It adds 23 cells and removes 9, locks every other cell
+  around legalization and routes 47 nets again. It then runs the released
+  ECO's hold repair in shift and func at the 8 ps margin, which in run 027
+  found no endpoint under it. By the flow's extraction every macro clock pin
+  arrives within 3.6 ps of the released layout's at SS and FF (run 027).
+* The ECO has its own sign-off configuration, with the released DEF as the
+  frozen start (ports, pins, pin order, outline and placement, the nine
+  buffers excepted), goals on the workload power and the faults
+  ``moved_start_cell`` and ``macro_gate_write_enable`` besides the hand-off
+  faults. The hand-off views in ``views/`` are the ECO layout's, so the
+  released layout's configuration compares no views.
+* ``make signoff`` at 1.125 GHz builds both layouts, signs off both
+  configurations and runs the own checks of both, which for the ECO add the
+  clock arrival comparison of every sink (``make clock_compare``) and a path
+  report in which the stall must keep the released layout's endpoints.
+  ``make ci`` runs the ECO configuration's lock, design and bench checks on
+  the patched RTL.
+
+Before the ECO's sign-off, ``make macro_clock_power`` predicted the workload
+power from each macro clock pin's enabled cycles (the workload has no stall
+cycles): 44.9 mW in all and 34.8 mW in the SRAMs, against 72.56 and 62.31 mW.
+The power goals are those figures, 2% each side.
+
+===========================================  ====================================  =======================================================
+Figure (1.125 GHz)                           1.4 (run 019)                         1.5 (run 027)
+===========================================  ====================================  =======================================================
+Workload power at TT                         72.56 mW                              @@FIGURE eco_power_mw@@ mW
+SRAM power at TT                             62.31 mW                              @@FIGURE eco_sram_power_mw@@ mW
+Leakage at TT                                1.303 mW                              @@FIGURE eco_leakage_mw@@ mW
+Static drop, VDD and VSS                     0.98, 0.86%                           @@FIGURE eco_drop_vdd@@, @@FIGURE eco_drop_vss@@%
+Setup WNS, func at SS                        +32.1 ps                              @@FIGURE eco_setup_ss@@ ps
+Setup WNS, shift at SS                       +3,573 ps                             @@FIGURE eco_shift_setup_ss@@ ps
+Hold WNS, func and shift at FF               +7.4, +7.4 ps                         @@FIGURE eco_hold_ff@@, @@FIGURE eco_shift_hold_ff@@ ps
+Worst macro input hold at FF                 @@FIGURE released_macro_hold_ff@@ ps  @@FIGURE eco_macro_hold_ff@@ ps
+Largest macro clock arrival move, SS and FF  n/a                                   @@FIGURE eco_macro_arrival_move@@ ps
+Worst macro clock gate enable setup at SS    no gates                              @@FIGURE eco_gate_enable_setup@@ ps
+Placed cells                                 60,352                                @@FIGURE eco_placed_cells@@
+Hold buffers                                 765                                   @@FIGURE eco_hold_buffers@@
+SLVT share                                   9.7%                                  @@FIGURE eco_slvt_share@@%
+Clock skew, core_clk at SS                   45.7 ps                               @@FIGURE eco_clock_skew@@ ps
+Port skew                                    23.5 ps                               @@FIGURE eco_port_skew@@ ps
+===========================================  ====================================  =======================================================
+
+The table of each macro's input hold slack before and after, and the clock
+arrival comparison of every sink, are in run 027.
+
+The DRC deck runs on 68 of the die's 340 windows a run. Every window that
+holds a cell or a net wire that the ECO changed must be among the windows
+that the ECO's runs checked (``scripts/drc_windows.py --change`` with the
+released and the ECO's final DEF). The ECO changed
+@@FIGURE drc_change_windows@@ windows, and the DRC runs recorded in run 028
+checked @@FIGURE drc_change_windows_checked@@ of them and judged
+@@FIGURE drc_change_violations@@ violations.
+
+Open in this release, besides those of 1.4 that still stand:
+
+* The saving of the macro clock gating rests on the estimate SRAM views,
+  whose clock energy (1.345 pJ an edge) ignores the enable. A real SRAM
+  charges less for an edge with its enable low, so the real saving may be
+  smaller.
+* A gate's enable is timed at the gate's own clock pin, one gate delay ahead
+  of the macro's, so ``ce`` and ``ren`` have less setup slack than at the
+  macro's own pins.
+* The 1.2 GHz grade has no macro gating.
+
 1.4
 ---
 
