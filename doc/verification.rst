@@ -530,19 +530,98 @@ Not checked
 * A run in Verilator. The testbench runs in the four-state simulator only.
 * The routed netlist, which did not exist at the time of this run.
 
+Macro clock gating ECO
+----------------------
+
+The ECO of release 1.5 is verified against its own RTL, the locked RTL with
+``eco/macro_clock_gating.patch`` applied in ``build/gating/rtl``, and against
+the released layout that it starts from. The first five checks below are
+sign-off's, on the ECO's configuration (``signoff/pmi_engine_eco.toml``).
+``make VARIANT=eco own_checks`` runs the next three, besides the SLVT share,
+the scan shift simulation and the hand-off checks on the ECO's layout, and
+the DRC window count is run on the folders of the DRC runs. CI runs the
+configuration's lock, design and bench checks on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Check
+     - What it shows
+     - Run by
+   * - Testbench on the patched RTL
+     - the eleven runs of the testbench, ``hold`` among them, bit-exact
+       against the model with gated macro clocks
+     - sign-off's ``bench``
+   * - Coverage and mutants
+     - the bars of the released design, on the patched RTL, whose text
+       differs from the locked RTL's, so the mutant draw differs too
+     - sign-off's ``coverage`` and ``mutants``
+   * - Equivalence
+     - the ECO's final netlist against the synthesized patched copy
+       (``make VARIANT=eco gating_synth``) and against the patched RTL
+     - sign-off's ``equiv`` and ``rtl``
+   * - Gate-level simulation
+     - the testbench runs on the ECO's netlist
+     - sign-off's ``gatesim``
+   * - Frozen layout
+     - the ports, pins, pin order, outline and placement of the released
+       final DEF kept, with only the nine macro clock buffers excepted
+     - sign-off's ``frozen``
+   * - Four-state reset check
+     - no control output unknown after reset, on the patched RTL
+     - ``make VARIANT=eco gating_xcheck``
+   * - Path report
+     - the stall, broadcast and bank paths single-cycle with no exception,
+       the stall's endpoints at SS and FF equal to the released layout's,
+       which are written afresh first, every macro clock pin behind a gate,
+       no gate enable on the stall, and each gate's enable slack at its own
+       clock pin
+     - ``make path_report VARIANT=eco``
+   * - Clock arrivals
+     - the clock arrival of every sink (registers, clock gates and macro
+       clock pins) at SS and FF on sign-off's parasitics, the released layout
+       against the ECO's. A sink that is in only one layout and is not one of
+       the gates or removed buffers fails, as does an unparsed dump or a
+       macro clock pin moved by more than 5 ps.
+     - ``make clock_compare`` (``scripts/compare_clock_arrivals.py``)
+   * - DRC windows of the change
+     - every window of the die that holds a cell or a net wire that differs
+       between the released and the ECO's final DEF is among the windows
+       that the ECO's DRC runs checked
+     - ``scripts/drc_windows.py --change``
+
+In run 027 the bench passed @@FIGURE eco_bench@@, coverage gave
+@@FIGURE eco_coverage_lines@@% of lines and
+@@FIGURE eco_coverage_branches@@% of branches, the mutants
+@@FIGURE eco_mutants_all@@ and @@FIGURE eco_mutants_control@@, and gate-level
+simulation @@FIGURE eco_gatesim@@. The path report compared
+@@FIGURE eco_stall_endpoints@@ stall endpoints at SS with the released
+layout's and gave @@FIGURE eco_path_report_result@@, and the worst gate
+enable had @@FIGURE eco_gate_enable_setup@@ ps of setup slack at SS. The
+largest move of a macro clock pin in the clock comparison was
+@@FIGURE eco_macro_arrival_move@@ ps. The DRC runs of run 028 checked
+@@FIGURE drc_change_windows_checked@@ of the @@FIGURE drc_change_windows@@
+windows of the change.
+
 Faults in the own checks
 ------------------------
 
 The checks that sign-off does not make (``make own_checks``) are shown to
 fail on a bad input inside sign-off's ``faults`` check. The faults
-are the ``[[fault]]`` entries at the end of ``signoff/pmi_engine.toml``, with
-their scripts and patch in ``tests/faults/``. Sign-off runs the check on a
+are the ``[[fault]]`` entries at the end of each configuration, with their
+scripts and patches in ``tests/faults/``. From release 1.5 the released
+layout's configuration (``signoff/pmi_engine.toml``) plants the first four
+below. The ECO's configuration plants three of them on the ECO's build
+(``turned_macro`` aside, since the ECO's own checks have no floorplan check),
+the hand-off faults, since the views are the ECO's, and two of its own. Sign-off runs the check on a
 clean copy of the project and its build, where it must pass, then plants the
 fault in another copy and runs it again, where it must fail and print the
-given text. Three that need a layout are planted only in a release run. The
-swapped reference and the moved arc run in every whole run, since they need
-only the hand-off views and the final netlist and parasitics, not the sign-off
-run in progress.
+given text. The three of each configuration that need a layout are planted
+only in a release run. The hand-off faults run in every whole run, since they
+need only the hand-off views and the final netlist and parasitics, not the
+sign-off run in progress, and so do the lost reset and the ECO's bench
+fault.
 
 .. list-table::
    :header-rows: 1
@@ -608,17 +687,31 @@ run in progress.
        Liberty 381.69 ps, gap -1.91 ps`` and ``FAIL pulse width against the
        netlist: 4 figures compared, 1 over 1.0 ps`` (run 024, by hand on the
        1.125 GHz grade)
+   * - ``moved_start_cell``
+     - sign-off's ``frozen`` check of the ECO
+     - Cell ``_097315_`` of the ECO's final DEF moved by two sites along its
+       row (``tests/faults/move_cell.py``), a placed cell of the released
+       layout that the ECO must keep
+     - @@FIGURE moved_start_cell_message@@
+   * - ``macro_gate_write_enable``
+     - sign-off's ``bench`` on the patched RTL
+     - The clock gate of each covariance bank enabled by the write enable in
+       place of the access enable (a patch of the ECO's patch), so a bank
+       read gets no edge and its word is never read out
+     - @@FIGURE macro_gate_write_enable_message@@
 
 The 1.2 GHz grade's configuration (``signoff/pmi_engine_1200.toml``) plants
-the same faults in its own build folder, with ``GRADE=1200`` on each command,
-and ``moved_width`` besides. The 1.125 GHz grade's configuration is unchanged
-from release 1.3, so its pulse-width check is planted through the other
-grade, whose views the same scripts write.
+the first seven in its own build folder, with ``GRADE=1200`` on each command.
+``moved_width`` is now planted in the ECO's configuration too, so the
+1.125 GHz views have a pulse-width fault of their own. The ECO's
+configuration plants every fault on the ECO's build in ``build/gating/``.
 
 The release runs of 1.0 and 1.1 (runs 010 and 016) planted the first four
 and caught each one (``faults``, 4 of 4 items in 35 s), and the release run of
 1.2 (run 020) all five (5 of 5 in 133 s), and that of 1.3 (run 022) all six
-(6 of 6 in 525 s). A whole run without
+(6 of 6 in 525 s). The release run of 1.5 (run 029) caught
+@@FIGURE release_faults_released@@ on the released layout's configuration and
+@@FIGURE release_faults_eco@@ on the ECO's. A whole run without
 ``--release`` plants only the lost reset, the swapped reference and, from
 release 1.3, the moved arc.
 
