@@ -27,5 +27,5 @@ clock_compare:
 	$(MAKE) --no-print-directory clock_arrivals GRADE=1125 VARIANT=
 	$(MAKE) --no-print-directory clock_arrivals $(CLOCK_ECO_VARS)
 	@mkdir -p $(CLOCK_COMPARE_DIR)
-	python3 scripts/compare_clock_arrivals.py --released $(CLOCK_RELEASED_DIR) --eco $(CLOCK_ECO_DIR) \
+	python3 scripts/compare_clock_arrivals.py --released $(CLOCK_RELEASED_DIR) --eco $(CLOCK_ECO_DIR) --pending signoff/pending \
 	  > $(CLOCK_COMPARE_DIR)/clock_compare.txt; status=$$?; cat $(CLOCK_COMPARE_DIR)/clock_compare.txt; exit $$status

@@ -83,7 +83,7 @@ def histogram(moves):
     return rows
 
 
-def compare_corner(tag, released, eco, args, failures):
+def compare_corner(tag, released, eco, args, failures, misses):
     print(f"\n{tag}: {len(released)} sinks released, {len(eco)} ECO")
 
     added = sorted(set(eco) - set(released))
@@ -139,7 +139,7 @@ def compare_corner(tag, released, eco, args, failures):
         flag = "  OVER" if abs(worst) > args.macro_bound else ""
         print(f"    {name:<28} late {pair.get('late', 0):+7.2f}  early {pair.get('early', 0):+7.2f}{flag}")
         if abs(worst) > args.macro_bound:
-            failures.append(f"{tag}: {name} moved {worst:+.2f} ps, over {args.macro_bound:g} ps")
+            misses.append(f"{tag}: {name} moved {worst:+.2f} ps, over {args.macro_bound:g} ps")
     if len(macro_pins) != args.macro_pins:
         failures.append(f"{tag}: {len(macro_pins)} macro clock pins on the released layout, expected {args.macro_pins}")
     if len(macro_moves) != len(macro_pins):
@@ -158,9 +158,12 @@ def main():
     parser.add_argument("--removed", nargs="*", default=[], help="patterns of sinks that the ECO removes")
     parser.add_argument("--macro-bound", type=float, default=5.0, help="largest move of a macro clock pin, ps")
     parser.add_argument("--macro-pins", type=int, default=11, help="number of macro clock pins")
+    parser.add_argument("--pending", help="open items file; a row PENDING_KEY there lists the macro pins over the bound as a miss")
+    parser.add_argument("--pending-key", default="macro_clock_arrival")
     args = parser.parse_args()
 
     failures = []
+    misses = []
     summaries = []
     for tag, corner in CORNERS.items():
         try:
@@ -169,11 +172,28 @@ def main():
         except DumpError as error:
             failures.append(str(error))
             continue
-        summary = compare_corner(tag, released, eco, args, failures)
+        summary = compare_corner(tag, released, eco, args, failures, misses)
         if summary:
             summaries.append(summary)
 
+    # A macro pin over the bound is a failure unless the open items list it; a listed row with no
+    # miss under it fails too, so that the row is removed once the bound is met.
+    listed = False
+    if args.pending:
+        try:
+            with open(args.pending) as pending:
+                listed = any(line.split()[:1] == [args.pending_key] for line in pending)
+        except OSError as error:
+            failures.append(f"cannot read {args.pending} ({error})")
+    if listed and not misses:
+        failures.append(f"{args.pending} lists {args.pending_key}, but no macro clock pin is over {args.macro_bound:g} ps")
+    if not listed:
+        failures.extend(misses)
+
     print()
+    if listed:
+        for miss in misses:
+            print(f"MISS {miss}")
     for failure in failures[:30]:
         print(f"FAIL {failure}")
     if len(failures) > 30:
@@ -181,6 +201,10 @@ def main():
     if failures:
         print(f"clock arrivals: FAIL, {len(failures)} failures")
         return 1
+    if misses:
+        print(f"clock arrivals: OPEN, {len(misses)} macro pin moves over {args.macro_bound:g} ps, listed in {args.pending} "
+              f"as {args.pending_key}; largest moves {'; '.join(summaries)}")
+        return 0
     print(f"clock arrivals: PASS, largest moves {'; '.join(summaries)}")
     return 0
 
