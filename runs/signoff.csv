@@ -33,3 +33,20 @@ pmi_engine_1200,setup_slack_ns,0.032489
 pmi_engine_1200,synth_cells,56058
 pmi_engine_1200,timed_endpoints,47148
 pmi_engine_1200,wire_length_um,487014
+pmi_engine_eco,bench_lanes,2
+pmi_engine_eco,bench_report_cycles,56984
+pmi_engine_eco,cell_area_um2,9650.46
+pmi_engine_eco,core_area_um2,32471.3
+pmi_engine_eco,die_area_um2,33257.7
+pmi_engine_eco,die_aspect,1.19838
+pmi_engine_eco,excepted_endpoints,1698
+pmi_engine_eco,exceptions,15
+pmi_engine_eco,hold_slack_ns,0.007412
+pmi_engine_eco,max_delays_ns,15.889
+pmi_engine_eco,period_ns,0.889
+pmi_engine_eco,power_mw,44.9
+pmi_engine_eco,report_throughput,113968
+pmi_engine_eco,setup_slack_ns,0.032093
+pmi_engine_eco,synth_cells,56521
+pmi_engine_eco,timed_endpoints,47170
+pmi_engine_eco,wire_length_um,481091
