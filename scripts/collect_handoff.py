@@ -59,9 +59,17 @@ def main():
         read = report["inputs"]
     except (ValueError, KeyError) as error:
         fail(f"cannot read {report_path}: {error}")
-    signed = next((digest for name, digest in read.items() if pathlib.Path(name).name == args.layout.name), None)
-    if signed is None:
+    # An ECO's run also reads its start, a DEF of the same name, so the path decides before the name does
+    same_path = [digest for name, digest in read.items() if pathlib.Path(name) == args.layout]
+    same_name = [digest for name, digest in read.items() if pathlib.Path(name).name == args.layout.name]
+    if len(same_path) == 1:
+        signed = same_path[0]
+    elif len(same_name) == 1:
+        signed = same_name[0]
+    elif not same_name:
         fail(f"the sign-off run read no {args.layout.name}")
+    else:
+        fail(f"the sign-off run read {len(same_name)} files named {args.layout.name} and none at {args.layout}")
     if signed != sha256(args.layout):
         fail(f"the sign-off run read another {args.layout.name} than {args.layout}: run it again on this layout")
 
