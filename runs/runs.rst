@@ -293,3 +293,15 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 17,955 (55.7%)
+   * - 027_macro_clock_gating, 11 macro clock gates as an ECO on run 019's
+       layout
+     - efcbb3a, bc7c015
+     - sign-off of the ECO with ``--record`` (PARTIAL, 29 passed; rebuilt 14
+       of 14 and faults 5 of 5 run apart); path report 0 failures; clock
+       arrivals open, six macro pins over 5 ps
+     - +32.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 17,890 (55.5%)
