@@ -64,22 +64,23 @@ to that mean, not to the clock pin. The means are:
 =========================  ==============================  ==============================  ==============================
 Clock, grade (run)         SS                              TT                              FF
 =========================  ==============================  ==============================  ==============================
-``core_clk``, 1.125 (027)  @@FIGURE eco_core_mean_ss@@ ps  @@FIGURE eco_core_mean_tt@@ ps  @@FIGURE eco_core_mean_ff@@ ps
+``core_clk``, 1.125 (027)  248.4 ps                        181.2 ps                        142.9 ps
 ``core_clk``, 1.2 (023)    248.2 ps                        181.4 ps                        143.2 ps
-``apb_clk``, 1.125 (027)   @@FIGURE eco_apb_mean_ss@@ ps   @@FIGURE eco_apb_mean_tt@@ ps   @@FIGURE eco_apb_mean_ff@@ ps
+``apb_clk``, 1.125 (027)   75.8 ps                         55.6 ps                         43.8 ps
 ``apb_clk``, 1.2 (023)     81.4 ps                         60.4 ps                         47.9 ps
 =========================  ==============================  ==============================  ==============================
 
-The core clock tree has @@FIGURE eco_clock_skew@@ ps of skew (40.9 ps at
-1.2 GHz), and its port registers arrive within @@FIGURE eco_port_skew@@ ps of
-the mean (21.8 ps). The worst slew at a register clock pin is
-@@FIGURE eco_clock_slew@@ ps at TT (40.1 ps). The SRAMs are clocked from one
+The core clock tree has 45.8 ps of skew (40.9 ps at 1.2 GHz), and its port
+registers arrive within 23.5 ps of the mean (21.8 ps). The worst slew at a
+register clock pin is 45.2 ps at TT (40.1 ps). The SRAMs are clocked from one
 level below the root buffer, through twins of that level's drivers, 20 to
 45 ps (SS) ahead of the registers that write them, which covers most of their
 input hold. At 1.125 GHz each macro clock pin then has a clock gate of its
 own where the macro's buffer stood, and every macro clock pin arrives within
-@@FIGURE eco_macro_arrival_move@@ ps of the release 1.4 layout at SS and FF
-(``make clock_compare``).
+8.5 ps of the release 1.4 layout at SS and FF (``make clock_compare``). Six
+of them move by more than the 5 ps aimed at: the south banks' early arrival
+at SS by up to 7.0 ps and the eigenvector RAMs' late arrival at FF by up to
+8.5 ps (run 027).
 
 ===============================  ================  ================  ===============  ==========
 Ports                            Input             Output            Clock            Load
@@ -160,13 +161,11 @@ height of the core: 18 of ``VDD`` and 19 of ``VSS``, each 0.544 um wide, every
 their places). The modem's M8 straps land on them.
 
 On the sustained workload the 1.125 GHz grade with macro clock gating draws
-@@FIGURE eco_power_mw@@ mW at TT, @@FIGURE eco_sram_power_mw@@ mW of it in the
-SRAMs (run 027). Without the gates it drew 72.6 mW, 62.3 mW of it in the SRAMs
+44.9 mW at TT, 34.8 mW of it in the SRAMs (run 027). Without the gates it drew 72.6 mW, 62.3 mW of it in the SRAMs
 (run 019), and the gates were predicted to bring that to 44.9 and 34.8 mW from
 each macro clock pin's enabled cycles in the workload. Fed over all its M7
-pins, its own static drop is @@FIGURE eco_drop_vdd@@% of the supply on
-``VDD`` and @@FIGURE eco_drop_vss@@% on ``VSS``, against a limit of 2% per
-rail. At 1.2 GHz, which has no macro gating, the block draws 77.4 mW, 66.4 mW
+pins, its own static drop is 0.44% of the supply on ``VDD`` and 0.42% on
+``VSS``, against a limit of 2% per rail. At 1.2 GHz, which has no macro gating, the block draws 77.4 mW, 66.4 mW
 of it in the SRAMs, whose estimates scale with the clock, and drops 1.05% on
 ``VDD`` (7.3 mV) and 0.92% on ``VSS`` (run 023). The drop through the modem's
 M8 and M9 comes on top, so the chip's budget for the block's rails is this
@@ -266,14 +265,14 @@ being timed. The two modes name the same registers:
      - ``core_clk``
      - ``apb_clk``
    * - 1.125 GHz, SS
-     - @@FIGURE eco_core_reference_ss@@
-     - @@FIGURE eco_apb_reference_ss@@
+     - ``u_solver.w_im[1][9]$_DFF_P_/CLK``
+     - ``u_regs.shadow_thresh[12]$_DFFE_PP_/CLK``
    * - 1.125 GHz, TT
-     - @@FIGURE eco_core_reference_tt@@
-     - @@FIGURE eco_apb_reference_tt@@
+     - ``g_lane[1].u_lane.ir_high[9]$_DFF_P_/CLK``
+     - ``u_regs.status_copy[2]$_DFFE_PP_/CLK``
    * - 1.125 GHz, FF
-     - @@FIGURE eco_core_reference_ff@@
-     - @@FIGURE eco_apb_reference_ff@@
+     - ``u_solver.g_pair[2].stored_z_im[1][11]$_DFF_P_/CLK``
+     - ``u_regs.status_copy[15]$_DFFE_PP_/CLK``
    * - 1.2 GHz, SS
      - ``u_solver.g_pair[10].stored_y_re[0][4]$_DFF_P_/CLK``
      - ``u_regs.shadow_thresh[18]$_DFFE_PP_/CLK``

@@ -69,21 +69,21 @@ The power goals are those figures, 2% each side.
 ===========================================  ====================================  =======================================================
 Figure (1.125 GHz)                           1.4 (run 019)                         1.5 (run 027)
 ===========================================  ====================================  =======================================================
-Workload power at TT                         72.56 mW                              @@FIGURE eco_power_mw@@ mW
-SRAM power at TT                             62.31 mW                              @@FIGURE eco_sram_power_mw@@ mW
-Leakage at TT                                1.303 mW                              @@FIGURE eco_leakage_mw@@ mW
-Static drop, VDD and VSS                     0.98, 0.86%                           @@FIGURE eco_drop_vdd@@, @@FIGURE eco_drop_vss@@%
-Setup WNS, func at SS                        +32.1 ps                              @@FIGURE eco_setup_ss@@ ps
-Setup WNS, shift at SS                       +3,573 ps                             @@FIGURE eco_shift_setup_ss@@ ps
-Hold WNS, func and shift at FF               +7.4, +7.4 ps                         @@FIGURE eco_hold_ff@@, @@FIGURE eco_shift_hold_ff@@ ps
-Worst macro input hold at FF                 @@FIGURE released_macro_hold_ff@@ ps  @@FIGURE eco_macro_hold_ff@@ ps
-Largest macro clock arrival move, SS and FF  n/a                                   @@FIGURE eco_macro_arrival_move@@ ps
-Worst macro clock gate enable setup at SS    no gates                              @@FIGURE eco_gate_enable_setup@@ ps
-Placed cells                                 60,352                                @@FIGURE eco_placed_cells@@
-Hold buffers                                 765                                   @@FIGURE eco_hold_buffers@@
-SLVT share                                   9.7%                                  @@FIGURE eco_slvt_share@@%
-Clock skew, core_clk at SS                   45.7 ps                               @@FIGURE eco_clock_skew@@ ps
-Port skew                                    23.5 ps                               @@FIGURE eco_port_skew@@ ps
+Workload power at TT                         72.56 mW                              44.90 mW
+SRAM power at TT                             62.31 mW                              34.79 mW
+Leakage at TT                                1.303 mW                              1.303 mW
+Static drop, VDD and VSS                     0.98, 0.86%                           0.44, 0.42%
+Setup WNS, func at SS                        +32.1 ps                              +32.1 ps
+Setup WNS, shift at SS                       +3,573 ps                             +3,573 ps
+Hold WNS, func and shift at FF               +7.4, +7.4 ps                         +7.4, +7.4 ps
+Worst macro input hold at FF                 +12.30 ps (``u_cov_wb0``)             +10.95 ps (``u_cov_wb0``)
+Largest macro clock arrival move, SS and FF  n/a                                   +8.5 ps (late at FF, ``u_eig2``)
+Worst macro clock gate enable setup at SS    no gates                              +199.0 ps (``u_cov_sb1``)
+Placed cells                                 60,352                                60,366
+Hold buffers                                 765                                   765
+SLVT share                                   9.7%                                  9.7%
+Clock skew, core_clk at SS                   45.7 ps                               45.8 ps
+Port skew                                    23.5 ps                               23.5 ps
 ===========================================  ====================================  =======================================================
 
 The table of each macro's input hold slack before and after, and the clock
