@@ -363,9 +363,9 @@ none of the 16,986 port figures of either grade is more than 1 ps apart, and
 the 48 pulse-width figures lie within 0.51 ps. 2,508 port figures of the
 1.125 GHz grade are optimistic by up to 0.54 ps and 4,307 of the 1.2 GHz
 grade's by up to 0.14 ps. In run 027 the views of the macro clock gating
-layout had @@FIGURE eco_handoff_over@@ of @@FIGURE eco_handoff_figures@@ port
+layout had 0 of 16,986 port
 figures more than 1 ps apart, and their pulse-width figures lay within
-@@FIGURE eco_handoff_width_ps@@ ps.
+0.51 ps.
 
 The pulse-width figures lie 2.6 ps from sign-off's, because sign-off keeps the
 SDC's driving cell (BUFx4_ASAP7_75t_L) on the clock ports, while the views and

@@ -307,6 +307,27 @@ The miss stays in ``signoff/pending`` (``macro_clock_arrival``). Sign-off's
 setup and hold still pass with the released figures, and every macro input
 keeps the margin shown above.
 
+Own checks and the views
+------------------------
+
+After the sign-off run, the ECO layout's own checks were run one at a time:
+``make VARIANT=eco scan_sim`` on the ECO netlist, ``check_views`` and both
+parts of ``check_handoff`` (the first attempt at the latter stopped because
+the hand-off collection took the frozen start, a DEF of the same name, for the
+signed-off layout; it now matches by path first):
+
+.. code-block:: text
+
+   SCAN PASS: 9 chains
+   PASS views in views: 370 ports, 265 north and 105 west pins, Liberty slow typ fast shift_slow shift_typ shift_fast, 6 SDCs, clocks apb_clk core_clk; 0 failed
+   PASS hand-off timing against sign-off: 0 gaps over 1.0 ps or unread figures
+   PASS pulse width against the netlist: 48 figures compared, 0 over 1.0 ps, largest gap 0.51 ps
+   PASS Liberty port arcs against the netlist: 16986 figures compared, 0 over 1.0 ps or unread, 2500 optimistic by up to +0.54 ps
+
+The views' LEF header, all 372 pin blocks and the north pin file equal
+release 1.4's. The optimistic port figures (2,500, up to +0.54 ps) stay in
+``signoff/pending`` (``views_optimism``) with their measured cause.
+
 The 1.2 GHz grade
 -----------------
 
@@ -324,12 +345,6 @@ Not done or failed
 * The sign-off run was a development run. ``rebuilt`` and ``faults`` ran
   apart, and the three faults planted only at a release (``moved_start_cell``,
   ``slvt_overshare`` and ``crossed_chains``) were not planted here.
-* ``make check_handoff`` was not run on the ECO's views, so their port and
-  pulse-width figures against the netlist are not known from this run. The
-  views passed ``make check_views`` (370 ports, 265 north and 105 west pins),
-  and their LEF header, all 372 pin blocks and the north pin file equal
-  release 1.4's.
-* The scan shift simulation was not run on the ECO's netlist.
 * DRC judged the 68 windows of one draw. The windows of the change are left
   to the DRC runs of run 028.
 * The saving rests on the estimate SRAM views, whose clock energy ignores the
