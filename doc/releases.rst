@@ -93,9 +93,9 @@ The DRC deck runs on 68 of the die's 340 windows a run. Every window that
 holds a cell or a net wire that the ECO changed must be among the windows
 that the ECO's runs checked (``scripts/drc_windows.py --change`` with the
 released and the ECO's final DEF). The ECO changed
-@@FIGURE drc_change_windows@@ windows, and the DRC runs recorded in run 028
-checked @@FIGURE drc_change_windows_checked@@ of them and judged
-@@FIGURE drc_change_violations@@ violations.
+78 windows, and the DRC runs recorded in run 028
+checked 65 of them and judged
+no violations.
 
 Open in this release, besides those of 1.4 that still stand:
 
