@@ -107,6 +107,17 @@ Open in this release, besides those of 1.4 that still stand:
   of the macro's, so ``ce`` and ``ren`` have less setup slack than at the
   macro's own pins.
 * The 1.2 GHz grade has no macro gating.
+* On sign-off's parasitics six macro clock pins move by more than the 5 ps
+  aim on the edges that the sizing did not measure: the south banks' early
+  arrival at SS by up to -7.0 ps and the eigenvector RAMs' late arrival at FF
+  by up to +8.5 ps (``macro_clock_arrival``, run 027). Sign-off's setup and
+  hold keep the released figures.
+* 13 of the 78 DRC windows that the ECO changed were drawn by none of seven
+  DRC runs (``drc_change_windows``, run 028).
+* 2,500 of the ECO views' 16,986 port figures are optimistic, by up to
+  0.54 ps. A slew index at the reset's driver slew removed only 0.04 ps of the
+  worst in a trial; the measured cause is ``scan_mode``'s driver slew on the
+  resets' arcs (``views_optimism``).
 
 1.4
 ---
