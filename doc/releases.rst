@@ -4,15 +4,15 @@ Release notes
 1.5
 ---
 
-Released on @@FIGURE release_date@@ from commit @@FIGURE release_commit@@, by
-the release run (run 029): a fresh clone built from an empty folder with
-``make signoff SIGNOFF_FLAGS=--release``, which builds the released
-1.125 GHz layout and the macro clock gating ECO on it and signs off both. The
-released layout's configuration gave @@FIGURE release_verdict_released@@ and
-the ECO's @@FIGURE release_verdict_eco@@ (@@FIGURE release_checks_eco@@
-checks, faults @@FIGURE release_faults_eco@@, rebuilt
-@@FIGURE release_rebuilt_eco@@), and ``make signoff`` exited
-@@FIGURE release_exit@@.
+Released on 2026-12-25 from commit ea6ce56, by the release run (run 029): a
+fresh clone built from an empty folder with ``make signoff
+SIGNOFF_FLAGS=--release``, which builds the released 1.125 GHz layout and the
+macro clock gating ECO on it and signs off both. Both configurations passed at
+the release bars: the released layout's with 30 checks, faults 4 of 4 and
+record 19 of 19, and the ECO's with 32 checks, faults 8 of 8, rebuilt 14 of 14
+and record 19 of 19. Every own check of both layouts passed, the clock
+arrival comparison with its listed miss, and ``make signoff`` exited 0.
+Later commits change only documents and run records.
 
 =======================  ================================  =================  ===============  =============
 Layout                   Sign-off configuration            Build folder       Development run  Release run

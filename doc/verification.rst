@@ -692,7 +692,7 @@ fault.
      - Cell ``_097315_`` of the ECO's final DEF moved by two sites along its
        row (``tests/faults/move_cell.py``), a placed cell of the released
        layout that the ECO must keep
-     - @@FIGURE moved_start_cell_message@@
+     - ``frozen:placement: 1 changes: _097315_ (was 36.342 82.08 R0, is 36.45 82.08 R0)`` (run 029)
    * - ``macro_gate_write_enable``
      - sign-off's ``bench`` on the patched RTL
      - The clock gate of each covariance bank enabled by the write enable in
@@ -710,8 +710,8 @@ The release runs of 1.0 and 1.1 (runs 010 and 016) planted the first four
 and caught each one (``faults``, 4 of 4 items in 35 s), and the release run of
 1.2 (run 020) all five (5 of 5 in 133 s), and that of 1.3 (run 022) all six
 (6 of 6 in 525 s). The release run of 1.5 (run 029) caught
-@@FIGURE release_faults_released@@ on the released layout's configuration and
-@@FIGURE release_faults_eco@@ on the ECO's. A whole run without
+4 of 4 on the released layout's configuration and
+8 of 8 on the ECO's. A whole run without
 ``--release`` plants only the lost reset, the swapped reference and, from
 release 1.3, the moved arc.
 

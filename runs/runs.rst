@@ -315,3 +315,16 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 17,890 (55.5%)
+   * - 029_release_1_5, the released layout and the macro clock gating ECO
+     - ea6ce56
+     - release run from a fresh clone (PASS at the release bars for both
+       configurations: 30 checks, faults 4 of 4, and 32 checks, faults 8 of
+       8, rebuilt 14 of 14, record 19 of 19 each); every own check passed,
+       the clock arrival comparison open as a listed miss; ``make signoff``
+       exit 0
+     - +32.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 17,890 (55.5%)
