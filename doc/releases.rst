@@ -94,7 +94,7 @@ holds a cell or a net wire that the ECO changed must be among the windows
 that the ECO's runs checked (``scripts/drc_windows.py --change`` with the
 released and the ECO's final DEF). The ECO changed
 78 windows, and the DRC runs recorded in run 028
-checked 65 of them and judged
+checked 71 of them and judged
 no violations.
 
 Open in this release, besides those of 1.4 that still stand:
@@ -112,7 +112,7 @@ Open in this release, besides those of 1.4 that still stand:
   arrival at SS by up to -7.0 ps and the eigenvector RAMs' late arrival at FF
   by up to +8.5 ps (``macro_clock_arrival``, run 027). Sign-off's setup and
   hold keep the released figures.
-* 13 of the 78 DRC windows that the ECO changed were drawn by none of seven
+* 7 of the 78 DRC windows that the ECO changed were drawn by none of 15
   DRC runs (``drc_change_windows``, run 028).
 * 2,500 of the ECO views' 16,986 port figures are optimistic, by up to
   0.54 ps. A slew index at the reset's driver slew removed only 0.04 ps of the

@@ -601,7 +601,7 @@ enable had +199.0 ps of setup slack at SS. The largest move of a macro clock
 pin in the clock comparison was +8.53 ps (``u_eig2``, late at FF), and six
 pins moved by more than 5 ps. They are listed in ``signoff/pending``
 (``macro_clock_arrival``), so the comparison gives OPEN. The DRC runs of run 028 checked
-65 of the 78
+71 of the 78
 windows of the change.
 
 Faults in the own checks

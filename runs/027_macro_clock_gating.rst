@@ -225,7 +225,7 @@ Clock skew, ``core_clk`` at SS              45.7 ps                 45.8 ps
 Port skew                                   23.5 ps                 23.5 ps
 Clock pin slew at TT                        45.2 ps                 45.2 ps
 DRC, markers judged (68 windows)            0                       0
-DRC, windows of the change checked          n/a                     65 of 78 (run 028)
+DRC, windows of the change checked          n/a                     71 of 78 (run 028)
 ==========================================  ======================  ======================
 
 The SLVT count of the ECO layout is ``scripts/check_vt_share.py`` on its

@@ -307,7 +307,7 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 17,890 (55.5%)
    * - 028_drc_change_windows, the ECO layout's DRC windows
      - 04def26
-     - DRC of the default draw and six seeded draws; 65 of the change's 78
+     - DRC of the default draw and 14 seeded draws; 71 of the change's 78
        windows checked, none with a judged violation
      - n/a
      - n/a
