@@ -83,6 +83,24 @@ proc set_driven_slews {} {
   }
 }
 
+# scan_mode and scan_en are held by case analysis in both modes and have no arc of their own, but their
+# drivers' slews still reach the gates beside the reset paths (0.46 ps on core_rst_n's OA222), so they stay
+# at those slews while every other data input steps through the table.
+set held_inputs {scan_mode scan_en}
+foreach name $held_inputs {
+  if {$name ni $data_inputs} { error "held input $name is not a data input of the netlist" }
+}
+proc set_held_slews {} {
+  foreach name $::held_inputs {
+    lassign [dict get $::drive $name] max_rise max_fall min_rise min_fall
+    set port [get_ports $name]
+    set_input_transition -max -rise $max_rise $port
+    set_input_transition -max -fall $max_fall $port
+    set_input_transition -min -rise $min_rise $port
+    set_input_transition -min -fall $min_fall $port
+  }
+}
+
 set arcs $::env(ARCS)
 if {$arcs ne "other" && $arcs ni $clocks} { error "ARCS is '$arcs', neither a clock ([join $clocks {, }]) nor other" }
 set k $::env(LOAD)
@@ -133,6 +151,9 @@ if {$arcs eq "other"} {
     }
   }
   puts "combinational arcs: [llength $combinational] ([join $combinational {, }])"
+  foreach pair $combinational {
+    if {[lindex $pair 0] in $held_inputs} { error "held input [lindex $pair 0] starts a combinational arc" }
+  }
 } else {
   set others [get_clocks [lsearch -all -inline -exact -not $clocks $arcs]]
   set_false_path -from $data_input_ports -to $output_ports
@@ -157,6 +178,7 @@ sta::set_delay_calc_incremental_tolerance 0
 for {set j 0} {$j < $n} {incr j} {
     set i [expr {($k - $j + $n) % $n}]
     set_input_transition [lindex $slews $i] $data_input_ports
+    set_held_slews
     set_input_transition [lindex $slews $j] $clock_port_objects
     sta::worst_slack_cmd max
 
@@ -199,7 +221,9 @@ for {set j 0} {$j < $n} {incr j} {
         foreach side {max min} {
           foreach edge {rise fall} {
             set slack [figure [sta::pin_property $pin slack_${side}_$edge]]
-            if {$slack ne "INF"} { puts $out "in\t$name\t$arcs\t$side\t$edge\t$i\t$j\t$slack" }
+            if {$slack eq "INF"} continue
+            if {$name in $held_inputs} { error "held input $name has a $side check against $arcs" }
+            puts $out "in\t$name\t$arcs\t$side\t$edge\t$i\t$j\t$slack"
           }
         }
       }
