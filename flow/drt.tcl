@@ -1,5 +1,6 @@
 # Detailed route, fill and the routed views: database, DEF, netlist, SDC and SPEF
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reroute.tcl
 
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
@@ -10,20 +11,7 @@ set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
 
-detailed_route -output_drc $reports/drc.rpt -verbose 1
-set drc_text ""
-if {[file exists $reports/drc.rpt]} {
-  set drc_file [open $reports/drc.rpt]
-  set drc_text [read $drc_file]
-  close $drc_file
-}
-set markers [regexp -all {violation type} $drc_text]
-puts "routing markers: $markers"
-
-# Fill and supplies
-filler_placement $fill_cells
-global_connect
-check_placement
+set markers [route_and_fill $reports]
 
 source $::env(FLOW_DIR)/write_views.tcl
 

@@ -1,5 +1,6 @@
 # ECO on the routed design in one mode: repair on extracted wires, legalize the changed cells, reroute
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reroute.tcl
 
 read_db $::env(IN_DB)
 set mode $::env(ECO_MODE)
@@ -51,48 +52,16 @@ set changed {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  } else {
-    lappend changed $inst
-  }
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} { lappend changed $inst }
 }
 puts "ECO cells new or resized: [llength $changed]"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement
+legalize_alone $changed
 
 # Wires of the nets on changed cells are routed again
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+set touched [add_signal_nets {} $changed]
 puts "ECO nets rerouted: [dict size $touched]"
-global_route -end_incremental
-
-detailed_route -output_drc $reports/drc.rpt -verbose 1
-set drc_text ""
-if {[file exists $reports/drc.rpt]} {
-  set drc_file [open $reports/drc.rpt]
-  set drc_text [read $drc_file]
-  close $drc_file
-}
-set markers [regexp -all {violation type} $drc_text]
-puts "routing markers: $markers"
-
-filler_placement $fill_cells
-global_connect
-check_placement
+reroute_nets [dict values $touched]
+set markers [route_and_fill $reports]
 
 source $::env(FLOW_DIR)/write_views.tcl
 

@@ -132,7 +132,7 @@ $(GRT_DB): $(GRT_DIR)/inputs.sha
 	@grep -E '^(worst slack|tns)' $(GRT_DIR)/grt.log | tail -4
 
 $(ROUTE_DIR)/inputs.sha: $(GRT_DB) $(FLOW_SEQ) FORCE
-	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/drt.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRT_DB)
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/drt.tcl flow/reroute.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(GRT_DB)
 
 # Only the ECO writes the final folder, so that a rerouted layout never stands there in its place.
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
@@ -171,7 +171,7 @@ $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha
 eco: $(ECO_DB)
 
 $(ECO_DIR)/inputs.sha: $(ROUTE_DB) $(FLOW_SEQ) FORCE
-	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/eco.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB)
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/eco.tcl flow/reroute.tcl flow/write_views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB)
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha
 	@echo "ECO"
@@ -194,7 +194,7 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha
 gating: $(GATING_DB)
 
 $(GATING_DIR)/inputs.sha: $(ECO_DB) $(FLOW_SEQ) FORCE
-	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/macro_gating.tcl flow/eco.tcl flow/write_views.tcl \
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/macro_gating.tcl flow/eco.tcl flow/reroute.tcl flow/write_views.tcl \
 	  $(FUNC_SDC) $(SHIFT_SDC) $(FROZEN_DIR)/pmi_engine.def
 
 $(GATING_DB): $(GATING_DIR)/inputs.sha

@@ -1,5 +1,6 @@
 # Macro clock gating on the routed layout: a clock gate on each macro clock pin, in place of the macro's clock buffer
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/reroute.tcl
 
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
@@ -325,42 +326,13 @@ puts "clock gates: [llength $gates], buffers removed: [llength $removed], enable
 # Legalization of the new cells alone
 remove_fillers
 global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed] || $inst in $new_cells} continue
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-  }
-}
+legalize_alone $new_cells
+set touched [add_signal_nets $touched $new_cells]
 
 # Wires of every net on a new cell are routed again
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
 puts "nets rerouted: [dict size $touched]"
-global_route -end_incremental
-detailed_route -output_drc $reports/drc.rpt -verbose 1
-set drc_text ""
-if {[file exists $reports/drc.rpt]} {
-  set drc_file [open $reports/drc.rpt]
-  set drc_text [read $drc_file]
-  close $drc_file
-}
-set markers [regexp -all {violation type} $drc_text]
-puts "routing markers: $markers"
-
-filler_placement $fill_cells
-global_connect
-check_placement
+reroute_nets [dict values $touched]
+set markers [route_and_fill $reports]
 
 source $::env(FLOW_DIR)/write_views.tcl
 

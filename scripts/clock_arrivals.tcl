@@ -1,5 +1,6 @@
 # Rise arrival of both clocks at every clock sink of the routed layout, one corner a session
 source $::env(FLOW_DIR)/setup.tcl
+source [file dirname [info script]]/macro_gates.tcl
 
 if {[llength $corners] != 1} { error "clock arrivals want one corner a session (LAYOUT_CORNERS), not $corners" }
 set corner [lindex $corners 0]
@@ -27,28 +28,8 @@ foreach macro [get_cells -filter "ref_name =~ fake*" *] {
   }
 }
 
-# Gates whose output reaches a macro clock pin, through buffers and inverters
-proc clock_loads {net} {
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set inst [$pin instance]
-    set cell [get_lib_cells -of_objects $inst]
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-      foreach out [get_pins -of_objects $inst -filter "direction == output"] {
-        lappend loads {*}[clock_loads [get_nets -of_objects $out]]
-      }
-    } else {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
-set macro_gates {}
-foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-  foreach load [clock_loads [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]] {
-    if {[string match fake* [get_property [$load instance] ref_name]]} { dict set macro_gates [get_full_name $gate] 1 }
-  }
-}
+# Gates whose output reaches a macro clock pin
+set macro_gates [macro_clock_gates]
 
 # Arrivals in ps, late and early; a sink that no clock reaches gets a dash
 proc arrival {pin side} {

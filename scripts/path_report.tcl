@@ -1,5 +1,6 @@
 # Worst paths of the stall, broadcast and covariance reads on the routed layout, one corner a session
 source $::env(FLOW_DIR)/setup.tcl
+source [file dirname [info script]]/macro_gates.tcl
 
 read_db $::env(IN_DB)
 
@@ -120,35 +121,11 @@ set stall_clocks [get_pins -of_objects $stall_flops -filter "name == CLK"]
 set stall_label "Stall (hold_q, in_need, out_need)"
 set stall [worst_by_class $stall_label $stall_clocks]
 
-# Macro clock gates, whose output reaches a macro clock pin through buffers and inverters
-proc clock_loads {net} {
-  set loads {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set inst [$pin instance]
-    set cell [get_lib_cells -of_objects $inst]
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-      foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-        lappend loads {*}[clock_loads [get_nets -of_objects $output]]
-      }
-    } else {
-      lappend loads $pin
-    }
-  }
-  return $loads
-}
-set gates {}
-set macro_gates {}
-foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-  set macro_pins {}
-  foreach load [clock_loads [get_nets -of_objects [get_pins -of_objects $gate -filter "name == GCLK"]]] {
-    if {[string match fake* [get_property [$load instance] ref_name]]} { lappend macro_pins [get_full_name $load] }
-  }
-  if {[llength $macro_pins]} {
-    dict set macro_gates [get_full_name $gate] [list $gate $macro_pins]
-  } else {
-    lappend gates $gate
-  }
-}
+# Macro clock gates, and the other gates
+set macro_gates [macro_clock_gates]
+set gates [lmap gate [get_cells -filter "ref_name =~ ICG*" *] {
+  expr {[dict exists $macro_gates [get_full_name $gate]] ? [continue] : $gate}
+}]
 puts "macro clock gates: [dict size $macro_gates]"
 
 # The stall freezes every other clock gate
