@@ -16,14 +16,13 @@ BUILD ?= build/$(GRADE)
 DESIGN := $(BUILD)/design.json
 endif
 
-# VARIANT=eco: the macro clock gating ECO on the released 1.125 GHz layout, in its own folder
+# VARIANT=eco: the macro clock gating ECO on the grade's released layout, in its own folder
 VARIANT ?=
 GATE_BUILD := $(BUILD)/gating
+RELEASED_NAME := $(NAME)
+GRADE_DESIGN := $(DESIGN)
 ifeq ($(VARIANT),eco)
-ifneq ($(GRADE),1125)
-$(error the macro clock gating ECO is built on the 1.125 GHz grade only)
-endif
-NAME := pmi_engine_eco
+NAME := $(NAME)_eco
 DESIGN := $(GATE_BUILD)/design.json
 LAYOUT_BUILD := $(GATE_BUILD)
 else ifneq ($(VARIANT),)
@@ -70,10 +69,12 @@ ci:
 	$(MAKE) GRADE=1200 place check_floorplan early
 	$(MAKE) VARIANT=eco gating_design
 	signoff run signoff/pmi_engine_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_eco
+	$(MAKE) GRADE=1200 VARIANT=eco gating_design
+	signoff run signoff/pmi_engine_1200_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_1200_eco
 
 # Layout from RTL to the final GDS, the hand-off views and the picture, then the whole sign-off.
-# The 1.125 GHz grade signs off its released layout and the macro clock gating ECO built on it, each
-# with its own configuration and own checks; the hand-off views are the ECO's.
+# Each grade signs off its released layout and the macro clock gating ECO built on it, each with its
+# own configuration and own checks; the hand-off views are the ECO's.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 # The hand-off's timing sessions (six SDCs, then the Liberty views' 162 arc and 6 pulse-width sessions of one thread each) run
 # side by side on every core
@@ -83,7 +84,7 @@ SIGNOFF_JOBS ?=
 SIGNOFF_JOBS_FLAG = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 HANDOFF_JOBS ?= $(shell nproc)
 signoff: $(DESIGN)
-ifeq ($(GRADE)$(VARIANT),1125)
+	@test -z "$(VARIANT)" || { echo "make signoff builds and signs off the released layout and its ECO: leave VARIANT unset" >&2; exit 1; }
 	$(MAKE) $(FINAL_GDS) image_final
 	$(MAKE) VARIANT=eco gating_synth
 	$(MAKE) VARIANT=eco $(GATE_BUILD)/final/pmi_engine.gds
@@ -93,22 +94,12 @@ ifeq ($(GRADE)$(VARIANT),1125)
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(BUILD)/signoff/$(NAME) || status=1; \
 	$(MAKE) own_checks || status=1; \
-	signoff run signoff/pmi_engine_eco.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(BUILD)/signoff/pmi_engine_eco || status=1; \
+	signoff run signoff/$(NAME)_eco.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(BUILD)/signoff/$(NAME)_eco || status=1; \
 	$(MAKE) VARIANT=eco own_checks || status=1; \
 	exit $$status
-else
-	$(MAKE) $(FINAL_GDS)
-	$(MAKE) -j6 handoff_sdcs
-	$(MAKE) -j$(HANDOFF_JOBS) handoff_views
-	$(MAKE) signoff_layout
-	status=0; \
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_FLAG) --out $(BUILD)/signoff/$(NAME) || status=1; \
-	$(MAKE) own_checks || status=1; \
-	exit $$status
-endif
 
 # The project's own checks of what sign-off does not measure, on the layout of the grade or variant.
-# The released 1.125 GHz layout hands off no views, and the ECO is also held to its clock arrivals.
+# A released layout hands off no views, and the ECO is also held to its clock arrivals.
 own_checks: $(if $(VARIANT),,check_floorplan)
 	python3 scripts/check_vt_share.py $(FINAL_DEF)
 	$(MAKE) scan_sim SCAN_NETLIST=$(FINAL_DIR)/pmi_engine.v

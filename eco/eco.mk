@@ -36,13 +36,13 @@ $(GATE_RTL_DONE): $(GATE_BUILD)/rtl_inputs.sha
 	@sed 's/^/  /' $@
 
 # Design description of the patched copy; the bench and its models stay as they are
-$(GATE_BUILD)/design_inputs.sha: $(GATE_RTL_DONE) FORCE
-	@scripts/stamp.sh $@ -- design.json scripts/eco_design.py $(GATE_RTL_DONE)
+$(GATE_BUILD)/design_inputs.sha: $(GATE_RTL_DONE) $(GRADE_DESIGN) FORCE
+	@scripts/stamp.sh $@ -- $(GRADE_DESIGN) scripts/eco_design.py $(GATE_RTL_DONE)
 
 $(GATE_DESIGN): $(GATE_BUILD)/design_inputs.sha
-	python3 scripts/eco_design.py --rtl $(GATE_RTL_DIR) design.json $@
+	python3 scripts/eco_design.py --rtl $(GATE_RTL_DIR) $(GRADE_DESIGN) $@
 
-# Synthesis of the patched copy, the reference of the ECO's equivalence check
+# Synthesis of the patched copy at the grade's clock, the reference of the ECO's equivalence check
 gating_synth: $(GATE_DESIGN)
 	$(MAKE) synth SYNTH_DIR=$(GATE_BUILD)/synth RTL_FILES="$$($(DESIGN_FILES) $(GATE_DESIGN))"
 

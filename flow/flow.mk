@@ -188,19 +188,20 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha
 	cp $(ECO_DIR)/pmi_engine.def $(ECO_DIR)/pmi_engine.v $(ECO_DIR)/pmi_engine_*.sdc $(ECO_DIR)/pmi_engine_*.spef $(FROZEN_DIR)/
 	cp $(ECO_DIR)/pmi_engine.odb $(FROZEN_DIR)/pmi_engine.odb
 
-# Macro clock gating on the released layout (VARIANT=eco): the gates in place of the macros' clock buffers,
+# Macro clock gating on the grade's released layout (VARIANT=eco): the gates in place of the macros' clock buffers,
 # then the hold repair of both modes as in the released ECO, on the gated layout
 .PHONY: gating
 gating: $(GATING_DB)
+GATE_CELLS := flow/gate_cells_$(GRADE).tcl
 
 $(GATING_DIR)/inputs.sha: $(ECO_DB) $(FLOW_SEQ) FORCE
-	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/macro_gating.tcl flow/eco.tcl flow/reroute.tcl flow/write_views.tcl \
+	@scripts/stamp.sh $@ $(NUM_THREADS) -- $(FLOW_COMMON) flow/macro_gating.tcl $(GATE_CELLS) flow/eco.tcl flow/reroute.tcl flow/write_views.tcl \
 	  $(FUNC_SDC) $(SHIFT_SDC) $(FROZEN_DIR)/pmi_engine.def
 
 $(GATING_DB): $(GATING_DIR)/inputs.sha
 	@echo "macro clock gating"
 	@mkdir -p $(GATING_DIR)/gates $(GATING_DIR)/shift $(FINAL_DIR)
-	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(FROZEN_DIR)/pmi_engine.odb OUT_DIR=$(CURDIR)/$(GATING_DIR)/gates \
+	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(FROZEN_DIR)/pmi_engine.odb OUT_DIR=$(CURDIR)/$(GATING_DIR)/gates GATE_CELLS=$(CURDIR)/$(GATE_CELLS) \
 	  $(LAYOUT_RUN) flow/macro_gating.tcl > $(GATING_DIR)/gates.log 2>&1 || { tail -20 $(GATING_DIR)/gates.log; exit 1; }
 	@grep -E '^(clock gates|enable formed|nets rerouted|routing markers|macro clock arrival|worst slack|tns)' $(GATING_DIR)/gates.log
 	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(GATING_DIR)/gates/pmi_engine.odb OUT_DIR=$(CURDIR)/$(GATING_DIR)/shift \
@@ -366,16 +367,16 @@ $(HANDOFF_DIR)/pmi_engine.lef: $(HANDOFF_WORK)/views.sha
 	@grep '^clock pin slew' $(HANDOFF_WORK)/clocks_typ.log
 
 # Committed copies of the views, and their check against the pin plan and the netlist's ports
-# The 1.125 GHz grade hands off the ECO layout's views; its frozen layout has none of its own
-VIEWS_DIR ?= $(if $(filter 1125,$(GRADE)),$(if $(VARIANT),views),views/$(GRADE))
+# Each grade hands off its ECO layout's views; the released layouts have none of their own
+VIEWS_DIR ?= $(if $(VARIANT),$(if $(filter 1125,$(GRADE)),views,views/$(GRADE)))
 
 views: handoff_views
-	@test -n "$(VIEWS_DIR)" || { echo "the 1.125 GHz grade's views are the ECO layout's: make VARIANT=eco views" >&2; exit 1; }
+	@test -n "$(VIEWS_DIR)" || { echo "the hand-off views are the ECO layout's: make VARIANT=eco views" >&2; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
 	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/
 
 check_views:
-	@test -n "$(VIEWS_DIR)" || { echo "the 1.125 GHz grade's views are the ECO layout's: make VARIANT=eco check_views" >&2; exit 1; }
+	@test -n "$(VIEWS_DIR)" || { echo "the hand-off views are the ECO layout's: make VARIANT=eco check_views" >&2; exit 1; }
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --netlist $(FINAL_DIR)/pmi_engine.v --flow flow
 
 # The whole hand-off, after the sign-off run: the views, the GDS, and the netlist and parasitics that

@@ -105,9 +105,14 @@ proc stall_value {net} {
   if {[regexp {^(SDF|DFF)} $master]} {
     return [expr {[[[$net getFirstOutput] getMTerm] getName] eq "QN"}]
   }
+  set values [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [stall_value [$iterm getNet]] : [continue]} }]
+  if {[regexp {^(AO|OA)\d+(I?)x} $master -> kind inverting]} {
+    set terms [lmap group [complex_groups $inst $values] { expr {$kind eq "AO" ? (0 ni $group) : (1 in $group)} }]
+    set value [expr {$kind eq "AO" ? (1 in $terms) : (0 ni $terms)}]
+    return [expr {$value ^ ($inverting ne "")}]
+  }
   set family [cell_family $master]
   if {$family eq ""} { error "stall net [$net getName] is driven by $master, which the ECO does not evaluate" }
-  set values [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [stall_value [$iterm getNet]] : [continue]} }]
   switch [lindex $family 0] {
     AND { return [expr {0 ni $values}] }
     NAND { return [expr {0 in $values}] }
@@ -144,7 +149,63 @@ proc stall_free {net name {depth 0}} {
   return $result
 }
 
+# AND-OR and OR-AND cells, whose input pins are grouped by their first letter (A1 A2 A3 B1 B2 of AO32)
+proc complex_groups {inst values} {
+  set groups {}
+  set index 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    dict lappend groups [string index [[$iterm getMTerm] getName] 0] [lindex $values $index]
+    incr index
+  }
+  return [dict values $groups]
+}
+
+proc reduced_complex {inst master kind inverting inputs name} {
+  set inverting [expr {$inverting ne ""}]
+  set dominant [expr {$kind eq "AO" ? 0 : 1}]
+  set terms {}
+  foreach group [complex_groups $inst $inputs] {
+    if {$dominant in $group} continue
+    set signals [lmap input $group { expr {$input in {0 1} ? [continue] : $input} }]
+    if {![llength $signals]} { return [expr {!$dominant ^ $inverting}] }
+    lappend terms $signals
+  }
+  if {![llength $terms]} { return [expr {$dominant ^ $inverting}] }
+  if {[llength $terms] > 1} {
+    # Several groups left: a copy of the cell itself, where no input became a constant
+    if {[llength [lmap input $inputs { expr {$input in {0 1} ? $input : [continue]} }]]} {
+      error "the stall leaves [llength $terms] groups of $master [$inst getName], which the ECO does not reduce"
+    }
+    set pins [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]} }]
+    return [stall_free_copy $inst $master $master $pins $inputs $name]
+  }
+  set signals [lindex $terms 0]
+  if {[llength $signals] == 1} {
+    if {!$inverting} { return [lindex $signals 0] }
+    set cell INVx1_ASAP7_75t_L
+  } else {
+    set base [expr {$kind eq "AO" ? ($inverting ? "NAND" : "AND") : ($inverting ? "NOR" : "OR")}]
+    set cell [dict get $::reduced_cells $base[llength $signals]]
+  }
+  return [stall_free_copy $inst $master $cell [lrange {A B C D E} 0 [expr {[llength $signals] - 1}]] $signals $name]
+}
+
+# A copy of INST as CELL on the stall-free signals, beside it
+proc stall_free_copy {inst master cell pins signals name} {
+  incr ::copy_count
+  set copy [add_cell $cell ${name}_copy_$::copy_count [$inst getLocation]]
+  set output [odb::dbNet_create $::block ${name}_stall_free_$::copy_count]
+  foreach signal $signals pin $pins {
+    [$copy findITerm $pin] connect $signal
+  }
+  [$copy findITerm Y] connect $output
+  lappend ::copies [list [$inst getName] $master [$copy getName] $cell]
+  return $output
+}
+
 proc reduced_copy {inst master inputs name} {
+  if {[regexp {^(AO|OA)\d+(I?)x} $master -> kind inverting]} { return [reduced_complex $inst $master $kind $inverting $inputs $name] }
   set family [cell_family $master]
   if {$family eq ""} { error "the stall passes $master [$inst getName], which the ECO does not take apart" }
   lassign $family kind
@@ -167,15 +228,7 @@ proc reduced_copy {inst master inputs name} {
   } else {
     set cell [dict get $::reduced_cells $kind[llength $signals]]
   }
-  incr ::copy_count
-  set copy [add_cell $cell ${name}_copy_$::copy_count [$inst getLocation]]
-  set output [odb::dbNet_create $::block ${name}_stall_free_$::copy_count]
-  foreach signal $signals pin [lrange {A B C D E} 0 [expr {[llength $signals] - 1}]] {
-    [$copy findITerm $pin] connect $signal
-  }
-  [$copy findITerm Y] connect $output
-  lappend ::copies [list [$inst getName] $master [$copy getName] $cell]
-  return $output
+  return [stall_free_copy $inst $master $cell [lrange {A B C D E} 0 [expr {[llength $signals] - 1}]] $signals $name]
 }
 set copy_count 0
 set reduced_cells {
@@ -186,8 +239,9 @@ set reduced_cells {
 
 # Gate enables
 # A register file's wen_in is the wrapper's write enable. A RAM's ce_in and a register file's ren_in are
-# the access enable ORed with the stall, which synthesis mapped either as an OR2 (stall, enable) or as a
-# NAND2 of both inverted; the gate takes the enable before the OR, and an inverted one gets an inverter.
+# the access enable ORed with the stall, which synthesis mapped as an OR2 (stall, enable), as a NAND2 of
+# both inverted, or inside a larger cell (AO32 at 1.2 GHz); the gate takes the enable before the OR, and
+# an inverted one gets an inverter.
 set enable_pins {clk ce_in rclk ren_in wclk wen_in}
 set formed {}
 
@@ -198,17 +252,14 @@ proc gate_enable {macro clock_pin} {
   set net [$pin getNet]
   set inverted 0
   set cell [[[[$net getFirstOutput] getInst] getMaster] getName]
-  if {[[$pin getMTerm] getName] ne "wen_in"} {
+  # Where synthesis merged the stall into a larger cell, the whole enable is taken with the stall inactive.
+  if {[[$pin getMTerm] getName] ne "wen_in" && [regexp {^(OR2|NAND2)x} $cell]} {
     set driver [[$net getFirstOutput] getInst]
     set inputs [lmap input {A B} { [$driver findITerm $input] getNet }]
     set stall_inputs [lmap input $inputs { expr {[stall_only $input] ? $input : [continue]} }]
     if {[llength $stall_inputs] != 1} { error "[pin_name $pin]: $cell [$driver getName] has [llength $stall_inputs] stall inputs" }
     set net [lindex $inputs [expr {[lindex $inputs 0] eq [lindex $stall_inputs 0]}]]
-    if {[string match NAND2* $cell]} {
-      set inverted 1
-    } elseif {![string match OR2* $cell]} {
-      error "[pin_name $pin]: enable ORed with the stall by $cell, which the ECO does not take apart"
-    }
+    set inverted [string match NAND2* $cell]
   }
 
   set copied [llength $::new_cells]
@@ -256,16 +307,8 @@ proc nearest_test_enable {x y} {
 
 # Clock gates
 # The macros' buffers are replaced one for one. A register file's second clock pin gets a gate and a
-# net of its own beside the first. Each gate is sized so that its macro's clock arrives within 5 ps of
-# the released layout's at SS and FF (run 027). A RAM's BUFx12 drove one pin, and an ICGx5 there came
-# out 17 ps later at SS. The RAMs take the SLVT DC gate, 15 ps faster than the buffer at the pin's load,
-# which pays for its heavier clock pin (5.7 fF against 1.2) on the net of the macro feed buffer. A
-# register file's BUFx12 drove both pins, so one smaller gate a pin lands near its arrival.
-set gate_cells {
-  u_cov_sb0 ICGx8DC_ASAP7_75t_SL u_cov_sb1 ICGx8DC_ASAP7_75t_SL u_cov_wb0 ICGx8DC_ASAP7_75t_SL
-  u_cov_wb1 ICGx8DC_ASAP7_75t_SL u_eig0 ICGx8DC_ASAP7_75t_SL u_eig1 ICGx8DC_ASAP7_75t_SL
-  u_eig2 ICGx8DC_ASAP7_75t_SL u_est_buf ICGx5_ASAP7_75t_SL u_iter ICGx4_ASAP7_75t_SL
-}
+# net of its own beside the first. The grade's file gives each macro's gate cell.
+source $::env(GATE_CELLS)
 set gates {}
 set removed {}
 set touched {}

@@ -299,6 +299,7 @@ def main():
     parser.add_argument("--counts", required=True, help="log of the workload run with the macro clock monitor")
     parser.add_argument("--run", required=True, help="folder of the released sign-off run")
     parser.add_argument("--limits", default="signoff/pmi_engine.limits.toml")
+    parser.add_argument("--period-ns", type=float, default=0.889, help="core_clk period of the grade")
     parser.add_argument("--gate", default="ICGx4_ASAP7_75t_L")
     parser.add_argument("--gate-slew-ps", type=float, default=20.0)
     parser.add_argument("--gate-load-ff", type=float, default=30.0)
@@ -320,7 +321,7 @@ def report(arguments):
     workload_ns = float(figures["workload_ns"])
     block_mw = float(figures["power_mw"])
     macro_mw_reported = float(figures["macro_power_mw"])
-    period_ns = 0.889
+    period_ns = arguments.period_ns
     window_s = workload_ns * 1e-9
 
     counts = read_counts(arguments.counts)

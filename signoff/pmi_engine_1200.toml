@@ -95,64 +95,9 @@ modes = ["func"]
 from = ["apb_rst_n", "core_rst_n"]
 reason = "asserted asynchronously through the synchronizers' clear, so every register behind a synchronizer sees the reset fall at once; it is released only by the synchronizer's last stage, in the registers' own clock"
 
-# Hand-off views, rebuilt from the final layout by make handoff_views GRADE=1200
-[[rebuilt]]
-committed = "views/1200/pmi_engine.lef"
-built = "build/1200/handoff/pmi_engine.lef"
+# The grade hands off the views of the macro clock gating ECO built on this layout
+# (signoff/pmi_engine_1200_eco.toml compares them); this layout has none of its own.
 
-[[rebuilt]]
-committed = "views/1200/pmi_engine_slow.lib"
-built = "build/1200/handoff/pmi_engine_slow.lib"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_typ.lib"
-built = "build/1200/handoff/pmi_engine_typ.lib"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_fast.lib"
-built = "build/1200/handoff/pmi_engine_fast.lib"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_shift_slow.lib"
-built = "build/1200/handoff/pmi_engine_shift_slow.lib"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_shift_typ.lib"
-built = "build/1200/handoff/pmi_engine_shift_typ.lib"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_shift_fast.lib"
-built = "build/1200/handoff/pmi_engine_shift_fast.lib"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_func_slow.sdc"
-built = "build/1200/handoff/pmi_engine_func_slow.sdc"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_func_typ.sdc"
-built = "build/1200/handoff/pmi_engine_func_typ.sdc"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_func_fast.sdc"
-built = "build/1200/handoff/pmi_engine_func_fast.sdc"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_shift_slow.sdc"
-built = "build/1200/handoff/pmi_engine_shift_slow.sdc"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_shift_typ.sdc"
-built = "build/1200/handoff/pmi_engine_shift_typ.sdc"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_shift_fast.sdc"
-built = "build/1200/handoff/pmi_engine_shift_fast.sdc"
-
-[[rebuilt]]
-committed = "views/1200/pmi_engine_north_pins.txt"
-built = "build/1200/handoff/pmi_engine_north_pins.txt"
-
-# Faults for the project's own checks
 [[fault]]
 name = "turned_macro"
 build = "bash tests/faults/turn_macro.sh build/1200/place/3_place.def"
@@ -182,30 +127,3 @@ name = "egress_lost_reset"
 patch = "tests/faults/egress_lost_reset.patch"
 command = "make xcheck GRADE=1200"
 says = "m_axis_tvalid is x"
-
-[[fault]]
-name = "swapped_reference"
-build = "python3 tests/faults/swap_reference.py build/1200/handoff/pmi_engine_func_slow.sdc build/1200/handoff/pmi_engine_func_fast.sdc"
-command = "make check_handoff_sdc GRADE=1200 HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=slow"
-says = "FAIL hand-off timing against constraints"
-needs = ["build/1200/final/pmi_engine.v", "build/1200/handoff/work/pmi_engine.spef",
-         "build/1200/handoff/pmi_engine_func_slow.sdc", "build/1200/handoff/pmi_engine_func_fast.sdc",
-         "build/1200/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/1200/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]
-
-[[fault]]
-name = "moved_arc"
-build = "python3 tests/faults/move_arc.py build/1200/handoff/pmi_engine_slow.lib apb_paddr[0] 2"
-command = "make check_handoff_view GRADE=1200 HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=slow"
-says = "FAIL Liberty port arcs against the netlist"
-needs = ["build/1200/final/pmi_engine.v", "build/1200/handoff/work/pmi_engine.v", "build/1200/handoff/work/pmi_engine.spef",
-         "build/1200/handoff/pmi_engine_func_slow.sdc", "build/1200/handoff/pmi_engine_slow.lib",
-         "build/1200/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/1200/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]
-
-[[fault]]
-name = "moved_width"
-build = "python3 tests/faults/move_arc.py build/1200/handoff/pmi_engine_slow.lib core_clk 2 width"
-command = "make check_handoff_view GRADE=1200 HANDOFF_CHECK_MODE=func HANDOFF_CHECK_CORNER=slow"
-says = "FAIL pulse width against the netlist"
-needs = ["build/1200/final/pmi_engine.v", "build/1200/handoff/work/pmi_engine.v", "build/1200/handoff/work/pmi_engine.spef",
-         "build/1200/handoff/pmi_engine_func_slow.sdc", "build/1200/handoff/pmi_engine_slow.lib",
-         "build/1200/handoff/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib", "build/1200/handoff/lib/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib"]
