@@ -99,7 +99,7 @@ signoff: $(DESIGN)
 	exit $$status
 
 # The project's own checks of what sign-off does not measure, on the layout of the grade or variant.
-# A released layout hands off no views, and the ECO is also held to its clock arrivals.
+# A released layout hands off no views, and the ECO is also held to its clock arrivals and its macro pins' slack.
 own_checks: $(if $(VARIANT),,check_floorplan)
 	python3 scripts/check_vt_share.py $(FINAL_DEF)
 	$(MAKE) scan_sim SCAN_NETLIST=$(FINAL_DIR)/pmi_engine.v
@@ -109,6 +109,7 @@ own_checks: $(if $(VARIANT),,check_floorplan)
 	$(if $(VIEWS_DIR),$(MAKE) check_handoff)
 	$(if $(VARIANT),$(MAKE) gating_enable_cone)
 	$(if $(VARIANT),$(MAKE) clock_compare)
+	$(if $(VARIANT),$(MAKE) macro_pin_compare)
 
 # Stall, broadcast and covariance paths on sign-off's parasitics, one corner a session; fails where an
 # exception reaches them

@@ -23,9 +23,35 @@ CLOCK_RELEASED_DIR = $(BUILD)/clocks
 CLOCK_ECO_VARS ?= VARIANT=eco
 CLOCK_ECO_DIR ?= $(GATE_BUILD)/clocks
 CLOCK_COMPARE_DIR = $(GATE_BUILD)/clocks
+CLOCK_PENDING_KEY = macro_clock_arrival$(if $(filter-out 1125,$(GRADE)),_$(GRADE))
 clock_compare:
-	$(MAKE) --no-print-directory clock_arrivals GRADE=1125 VARIANT=
+	$(MAKE) --no-print-directory clock_arrivals VARIANT=
 	$(MAKE) --no-print-directory clock_arrivals $(CLOCK_ECO_VARS)
 	@mkdir -p $(CLOCK_COMPARE_DIR)
 	python3 scripts/compare_clock_arrivals.py --released $(CLOCK_RELEASED_DIR) --eco $(CLOCK_ECO_DIR) --pending signoff/pending \
+	  --pending-key $(CLOCK_PENDING_KEY) \
 	  > $(CLOCK_COMPARE_DIR)/clock_compare.txt; status=$$?; cat $(CLOCK_COMPARE_DIR)/clock_compare.txt; exit $$status
+
+# Slack at the macros' signal pins on sign-off's parasitics, in both modes: setup at SS and hold at FF
+MACRO_PIN_DIR = $(LAYOUT_BUILD)/macro_pins
+.PHONY: macro_pin_timing macro_pin_compare
+macro_pin_timing: $(FLOW_SEQ)
+	@mkdir -p $(MACRO_PIN_DIR)
+	@test -f $(FINAL_DB) || { echo "macro_pin_timing: no layout $(FINAL_DB)" >&2; exit 1; }
+	for mode in func shift; do for pair in slow:SS fast:FF; do corner=$${pair%:*}; tag=$${pair#*:}; \
+	  rm -f $(MACRO_PIN_DIR)/$${mode}_$$tag.tsv; \
+	  test -f $(SIGNOFF_DIR)/parasitics/$$tag.spef || { echo "no sign-off parasitics at $$tag" >&2; exit 1; }; \
+	  $(LAYOUT_ENV) LAYOUT_CORNERS=$$corner IN_DB=$(CURDIR)/$(FINAL_DB) MODE=$$mode SDC=$(CURDIR)/constraints/pmi_engine_$$mode.sdc \
+	    SPEF=$(CURDIR)/$(SIGNOFF_DIR)/parasitics/$$tag.spef OUT=$(CURDIR)/$(MACRO_PIN_DIR)/$${mode}_$$tag.tsv \
+	    $(LAYOUT_RUN) scripts/macro_pin_timing.tcl > $(MACRO_PIN_DIR)/$${mode}_$$tag.log 2>&1 \
+	    || { rm -f $(MACRO_PIN_DIR)/$${mode}_$$tag.tsv; tail -5 $(MACRO_PIN_DIR)/$${mode}_$$tag.log; exit 1; }; \
+	  grep '^macro pin timing' $(MACRO_PIN_DIR)/$${mode}_$$tag.log; \
+	done; done
+
+# Released layout against the ECO layout. Each pin must keep the released layout's worst slack of the
+# check, or its own released slack where that was smaller.
+macro_pin_compare:
+	$(MAKE) --no-print-directory macro_pin_timing VARIANT=
+	$(MAKE) --no-print-directory macro_pin_timing VARIANT=eco
+	python3 scripts/compare_macro_pins.py --released $(BUILD)/macro_pins --eco $(GATE_BUILD)/macro_pins \
+	  > $(GATE_BUILD)/macro_pins/macro_pin_compare.txt; status=$$?; cat $(GATE_BUILD)/macro_pins/macro_pin_compare.txt; exit $$status
