@@ -74,20 +74,71 @@ SRAM power at TT                             62.31 mW                           
 Leakage at TT                                1.303 mW                              1.303 mW
 Static drop, VDD and VSS                     0.98, 0.86%                           0.44, 0.42%
 Setup WNS, func at SS                        +32.1 ps                              +32.1 ps
+Setup WNS, func at TT and FF                 +160.3, +221.6 ps                     +159.9, +221.1 ps
 Setup WNS, shift at SS                       +3,573 ps                             +3,573 ps
 Hold WNS, func and shift at FF               +7.4, +7.4 ps                         +7.4, +7.4 ps
+Hold WNS at SS                               +21.0 ps                              +21.2 ps
 Worst macro input hold at FF                 +12.30 ps (``u_cov_wb0``)             +10.95 ps (``u_cov_wb0``)
 Largest macro clock arrival move, SS and FF  n/a                                   +8.5 ps (late at FF, ``u_eig2``)
 Worst macro clock gate enable setup at SS    no gates                              +199.0 ps (``u_cov_sb1``)
+Synthesized cells                            55,399                                56,521 (patched RTL)
 Placed cells                                 60,352                                60,366
 Hold buffers                                 765                                   765
 SLVT share                                   9.7%                                  9.7%
+Routed utilization                           55.5%                                 55.5%
+Clock latency at SS                          248.3 ps                              248.4 ps
 Clock skew, core_clk at SS                   45.7 ps                               45.8 ps
 Port skew                                    23.5 ps                               23.5 ps
+Clock pin slew at TT                         45.2 ps                               45.2 ps
 ===========================================  ====================================  =======================================================
 
 The table of each macro's input hold slack before and after, and the clock
 arrival comparison of every sink, are in run 027.
+
+The development run (run 027) signed off the released layout's configuration
+again (SIGNOFF PASS, 30 checks passed) and ran the ECO's configuration with
+``--record`` on every check but ``rebuilt`` and ``faults``, which ran apart on
+the same build. The ECO's run gave SIGNOFF PARTIAL with 29 checks passed, and
+the two run apart passed (``rebuilt`` 14 of 14, ``faults`` 5 of 5). The own
+checks of both layouts passed one at a time, with the clock arrival
+comparison open as a listed miss. The ECO replaced the nine macro clock
+buffers by the 11 gates and moved no other cell, so its unit picture
+(``runs/units_eco.png``) equals release 1.4's (``runs/units.png``) but for
+them.
+
+Run 027 also gave these figures for the targets:
+
+=============================  ===========================================================
+Target                         Figures of the ECO layout (run 027)
+=============================  ===========================================================
+``apb_clk``                    ``crossings`` 8 of 8, every crossing a synchronizer, a
+                               qualified hold or a reset scheme
+Modes, scan and clock gating   both modes timed, with the chains and flops of release 1.4,
+                               81 clock gates and the 11 macro clock gates
+Uncertainty, port budgets      ``sdc`` 21 of 21, ``constrained`` 19 of 19 and ``clocks``
+                               16 of 16
+Hand-off timing                pulse-width figures within 0.51 ps (``make check_handoff``)
+Outline and pins               33,257.7 um2 and an aspect ratio of 1.198, with the outline
+                               and pins held to release 1.4 by the frozen check (6 of 6),
+                               and 370 ports in the view check
+Layers                         nothing on M8 or M9, 0 router violations
+SLVT share                     5,883 of 60,366 cells
+Size                           5,047 taps among the placed cells
+Bit-exact results              ``bench`` 15 of 15 on the patched RTL, ``hold`` among
+                               them, and ``gatesim`` 22 of 22 on the ECO netlist
+Stall and broadcast paths      0 failures at SS and FF (``make path_report
+                               VARIANT=eco``), the stall's 272 endpoints kept, and
+                               +79.4 ps from the banks to the lanes
+Solver turnaround              the worst ``PERF.TURN_MAX`` of the bench runs on the
+                               patched RTL
+DRC, LVS                       0 markers judged, LVS 7 of 7
+Equivalence                    ``equiv`` against the synthesized patched RTL, and ``rtl``
+                               7 of 7 with 1,435 of 35,074 points on random cycles
+Coverage and mutants           99.2% of lines, the mutants 27 of 30 and 17 of 20, on the
+                               patched RTL
+Hand-off                       built from the ECO layout by ``make VARIANT=eco handoff``
+                               with the committed views in ``views/``
+=============================  ===========================================================
 
 The DRC deck runs on 68 of the die's 340 windows a run. Every window that
 holds a cell or a net wire that the ECO changed must be among the windows
@@ -95,7 +146,7 @@ that the ECO's runs checked (``scripts/drc_windows.py --change`` with the
 released and the ECO's final DEF). The ECO changed
 78 windows, and the DRC runs recorded in run 028
 checked 71 of them and judged
-no violations.
+no violations. Those 15 draws checked 225 of the 340 windows of the ECO layout.
 
 Open in this release, besides those of 1.4 that still stand:
 
@@ -208,17 +259,55 @@ SLVT share                                  9.7%             11.6%
 Routed utilization                          55.5%            55.7%
 Cell area                                   9,646 um2        9,716 um2
 Workload power at TT, at the grade's clock  72.56 mW         77.43 mW
+Of it in the SRAMs                          62.31 mW         66.45 mW
 Leakage at TT                               1.303 mW         1.317 mW
 Static drop, VDD and VSS                    0.98, 0.86%      1.05, 0.92%
 Clock latency at SS                         248.3 ps         248.2 ps
 Clock skew, core_clk at SS                  45.7 ps          40.9 ps
 Port skew                                   23.5 ps          21.8 ps
+Clock pin slew at TT                        45.2 ps          40.1 ps
 Wire length                                 480,527 um       487,014 um
 ==========================================  ===============  ===============
 
 The added cells are by cause over every layout stage (``make added_cells``),
 the hold buffers by class and the medians from ``scripts/port_hold_slack.py``
 at FF (both modes give the same figures). Run 023 has the rest.
+
+The 1.2 GHz grade's other figures for the targets are these, from run 023
+unless another run is named:
+
+=============================  ===========================================================
+Target                         Figures of the 1.2 GHz grade
+=============================  ===========================================================
+Modes, scan and clock gating   both modes signed off, 11,266 of 11,272 flops on 9 chains
+                               (the 6 reset synchronizer flops are not) and 81 clock
+                               gates, every chain shifting its length (``SCAN PASS``,
+                               run 026)
+Port budgets                   375, 416.5 (hold), 375 and 2.5 ns in, 375, 333.2 and
+                               2.5 ns out
+Hand-off timing                the hand-off SDCs of both modes at SS, TT and FF name
+                               sign-off's reference registers and time within 1 ps of
+                               sign-off, and 48 pulse-width figures lie within 0.35 ps
+                               (run 024)
+Pins                           the north pin file is identical, and the LEF's pin shapes
+                               equal those of the 1.125 GHz grade, the LEF differing only
+                               in the obstructions of its own routing (run 024)
+Layers                         nothing on M8 or M9, 0 router violations
+SLVT share                     7,053 of 61,005 cells
+Static drop                    worst at ``u_iter``
+Bit-exact results              ``bench`` 15 of 15, ``gatesim`` 22 of 22
+Stall and broadcast paths      every one of 780 stall, 816 iterate and 1,040 bank pairs
+                               a single-cycle check with no exception (``make
+                               path_report GRADE=1200``), +64.6 ps from the banks to
+                               the lanes
+Solver turnaround              81 cycles, as the RTL and bench are those of the
+                               1.125 GHz grade
+Equivalence                    ``rtl`` 7 of 7 with 1,432 of 35,041 points on random
+                               cycles
+Coverage and mutants           99.2% of lines, the mutant figures on the locked RTL
+Hand-off                       the same files in ``views/1200/`` (``rebuilt`` 14 of 14,
+                               run 026)
+=============================  ===========================================================
 
 On ASAP7 the DRC deck runs on 68 of the die's 340 windows of about 10 um a
 run. On the 1.125 GHz layout the record run and seven more seeds

@@ -1,0 +1,145 @@
+Building and checking
+=====================
+
+The block is built with make from the top of the repository. A target builds
+one speed grade, or the macro clock gating ECO of the 1.125 GHz grade, in a
+build folder of its own and checks it against that layout's own sign-off
+configuration. The installed ``signoff`` command is the sign-off, and a layout
+counts as signed off only when it reports SIGNOFF PASS.
+
+Besides ``signoff``, the build calls OpenROAD with OpenSTA, KLayout's Python
+module, Python 3 (the model's tests import numpy and pytest) and the team's
+tools for synthesis, layout, simulation and equivalence. The Tools notes in
+``tools/`` give each one's version and the step that it runs, and every
+setting, script and note that names them stays in that folder.
+
+Grades and variants
+-------------------
+
+Two make variables pick what is built. ``GRADE`` is the speed grade in MHz
+(1125 unless set), and ``VARIANT=eco`` builds the macro clock gating ECO,
+which exists for the 1.125 GHz grade only:
+
+=========================  ======================  ==================================  ===============
+Make variables             Build folder            Sign-off configuration              Views
+=========================  ======================  ==================================  ===============
+none                       ``build/``              ``signoff/pmi_engine.toml``         none
+``VARIANT=eco``            ``build/gating/``       ``signoff/pmi_engine_eco.toml``     ``views/``
+``GRADE=1200``             ``build/1200/``         ``signoff/pmi_engine_1200.toml``    ``views/1200/``
+=========================  ======================  ==================================  ===============
+
+The ECO starts from the released 1.125 GHz layout and synthesizes the patched
+copy of the RTL as its equivalence reference. The hand-off views of the
+1.125 GHz grade come from the ECO layout, so the released layout has no views
+of its own, and ``make views`` or ``make check_views`` without
+``VARIANT=eco`` stops with a message saying so. The 1.2 GHz grade keeps its
+views in ``views/1200/``.
+
+Threads and stamps
+------------------
+
+The layout is only reproducible at one thread count. ``NUM_THREADS`` sets it
+and is 8 unless given. Each layout stage writes a stamp that holds the thread
+count and a checksum of every input file, and the stamp is rewritten only
+when one of these changes. A stage therefore runs again when its inputs'
+contents change, not when their dates do, and a target run at another thread
+count rebuilds the whole layout before it does anything else. In run 027,
+``make GRADE=1200`` ran no stage of the unchanged 1.2 GHz grade, because
+every stamp matched.
+
+Sign-off
+--------
+
+``make signoff`` at 1.125 GHz builds the released layout and the ECO on it,
+with the ECO's hand-off views. Each layout is then signed off against its
+own configuration and put through the project's own checks (``make
+own_checks``). The target exits 0 only when every sign-off run and every own
+check passes, the clock arrival comparison's listed miss aside. With ``GRADE=1200`` it builds and signs off
+the single layout of the 1.2 GHz grade in the same way.
+
+Each sign-off run is given ``SIGNOFF_FLAGS``. With ``--release`` it judges at
+the release bars and plants the release faults, and with ``--record`` it
+writes a new ``runs/signoff.csv``. ``SIGNOFF_JOBS`` caps the cores of each sign-off run,
+so that a second run beside it fits in memory.
+
+Every layout's own checks are the SLVT share, scan shift simulation on the
+final netlist, the four-state reset check and the path report. The released
+1.125 GHz layout and the 1.2 GHz grade add the floorplan check. The layouts
+that hand off views (the ECO and the 1.2 GHz grade) add the view check and
+``make check_handoff``, and the ECO adds the gate enable cone check and the
+clock arrival comparison.
+
+Make targets
+------------
+
+Each target builds the grade and variant that ``GRADE`` and ``VARIANT``
+select.
+
+==============================  ================================================================
+Target                          Result
+==============================  ================================================================
+``make ci``                     The test command, which ``.ci/run`` calls on a fresh clone.
+                                It runs the model's tests. For the 1.125 GHz grade it places
+                                the design, checks the floorplan, proves equivalence and runs
+                                sign-off's early run and function checks. The 1.2 GHz grade is
+                                placed, its floorplan checked and its early run made. Last,
+                                the ECO configuration's lock, design and bench checks run on
+                                the patched RTL.
+``make place``                  Synthesis, floorplan and placement.
+``make cases``                  Testbench cases written from the model. They must equal the
+                                locked cases.
+``make bench``                  Sign-off's lock, design and bench checks only.
+``make signoff``                The layouts to GDS with their views, the whole sign-off and the
+                                own checks (see above).
+``make handoff_views``          The LEF, pin file, SDCs and Liberty views. The views take 162
+                                arc sessions and 6 pulse-width sessions of one thread each,
+                                about 80 minutes at seven at a time (run 024).
+``make handoff``                Run after ``make signoff``. Gathers the views with the GDS,
+                                and the netlist and parasitics as sign-off timed them, for the
+                                ECO in ``build/gating/handoff/``.
+``make check_handoff``          Times the hand-off in fresh sessions against sign-off and
+                                compares the Liberty views with the netlist, with a bound
+                                of 1 ps.
+``make check_handoff_sdc``      The hand-off SDC of one mode and corner, chosen by
+                                ``HANDOFF_CHECK_MODE`` and ``HANDOFF_CHECK_CORNER``.
+``make check_handoff_view``     The Liberty view of one mode and corner, chosen the same way.
+``make views``                  Copies the built views into the committed views folder.
+``make check_views``            Compares the pins and ports of the committed views with the
+                                pin plan.
+``make path_report``            Times the stall, broadcast and bank paths, and fails on any
+                                exception on them. With ``VARIANT=eco`` it also compares the
+                                stall's endpoints with the released layout's and times each
+                                macro clock gate's enable.
+``make clock_compare``          Compares each clock sink's arrival in the ECO layout with the
+                                released layout's, at SS and FF.
+``make macro_clock_power``      The released layout's macro clock power on the workload, and
+                                what it would be with the gates in place.
+``make design``                 Writes ``build/1200/design.json`` when ``GRADE=1200`` is set.
+``make sim TEST=NAME``          One testbench run in the four-state simulator. ``make sim_all``
+                                runs them all.
+``make xcheck``                 Checks that no control output is unknown after reset.
+``make image_units``            Picture of the routed layout coloured by unit.
+                                ``runs/units_eco.png`` came from ``make VARIANT=eco
+                                image_units`` (run 027).
+``make added_cells``            Cells added by each layout stage, with the hold buffers by the
+                                pins that they feed.
+``make hold_compare``           The flow's hold slack under each of its parasitic estimates,
+                                against sign-off's.
+==============================  ================================================================
+
+Hand-off
+--------
+
+``make VARIANT=eco handoff`` collects the 1.125 GHz hand-off from the ECO
+layout, and its views are the ones committed in ``views/``. The 1.2 GHz grade
+hands off the same set of files, with its views in ``views/1200/``. Sign-off's
+``rebuilt`` check compares the 14 committed views with a fresh build.
+
+Scripts
+-------
+
+Two scripts are run by hand. ``scripts/port_hold_slack.py`` lists the hold
+buffers on the stream inputs with their hold slack at sign-off.
+``scripts/drc_windows.py``, run with ``$PYTHON_EXE``, counts the distinct DRC
+windows that a set of sign-off runs has checked. With ``--change`` it also
+reports whether the windows that the ECO changed are all among them.
