@@ -2,8 +2,8 @@ Building and checking
 =====================
 
 The block is built with make from the top of the repository. A target builds
-one speed grade, or the macro clock gating ECO of the 1.125 GHz grade, in a
-build folder of its own and checks it against that layout's own sign-off
+one speed grade, or the macro clock gating ECO of that grade, in a build folder
+of its own and checks it against that layout's own sign-off
 configuration. The installed ``signoff`` command is the sign-off, and a layout
 counts as signed off only when it reports SIGNOFF PASS.
 
@@ -17,23 +17,24 @@ Grades and variants
 -------------------
 
 Two make variables pick what is built. ``GRADE`` is the speed grade in MHz
-(1125 unless set), and ``VARIANT=eco`` builds the macro clock gating ECO,
-which exists for the 1.125 GHz grade only:
+(1125 unless set), and ``VARIANT=eco`` builds the grade's macro clock gating
+ECO:
 
-=========================  ======================  ==================================  ===============
-Make variables             Build folder            Sign-off configuration              Views
-=========================  ======================  ==================================  ===============
-none                       ``build/``              ``signoff/pmi_engine.toml``         none
-``VARIANT=eco``            ``build/gating/``       ``signoff/pmi_engine_eco.toml``     ``views/``
-``GRADE=1200``             ``build/1200/``         ``signoff/pmi_engine_1200.toml``    ``views/1200/``
-=========================  ======================  ==================================  ===============
+==============================  ======================  =====================================  ===============
+Make variables                  Build folder            Sign-off configuration                 Views
+==============================  ======================  =====================================  ===============
+none                            ``build/``              ``signoff/pmi_engine.toml``            none
+``VARIANT=eco``                 ``build/gating/``       ``signoff/pmi_engine_eco.toml``        ``views/``
+``GRADE=1200``                  ``build/1200/``         ``signoff/pmi_engine_1200.toml``       none
+``GRADE=1200 VARIANT=eco``      ``build/1200/gating/``  ``signoff/pmi_engine_1200_eco.toml``   ``views/1200/``
+==============================  ======================  =====================================  ===============
 
-The ECO starts from the released 1.125 GHz layout and synthesizes the patched
-copy of the RTL as its equivalence reference. The hand-off views of the
-1.125 GHz grade come from the ECO layout, so the released layout has no views
-of its own, and ``make views`` or ``make check_views`` without
-``VARIANT=eco`` stops with a message saying so. The 1.2 GHz grade keeps its
-views in ``views/1200/``.
+The ECO starts from the grade's released layout and synthesizes the patched
+copy of the RTL at the grade's clock as its equivalence reference. Its gate
+cells come from the grade's file in ``flow/`` (``gate_cells_1125.tcl``,
+``gate_cells_1200.tcl``). The hand-off views of each grade come from its ECO
+layout, so a released layout has no views of its own, and ``make views`` or
+``make check_views`` without ``VARIANT=eco`` stops with a message saying so.
 
 Threads and stamps
 ------------------
@@ -50,12 +51,13 @@ every stamp matched.
 Sign-off
 --------
 
-``make signoff`` at 1.125 GHz builds the released layout and the ECO on it,
-with the ECO's hand-off views. Each layout is then signed off against its
-own configuration and put through the project's own checks (``make
+``make signoff`` builds the grade's released layout and the ECO on it, with
+the ECO's hand-off views. Each layout is then signed off against its own
+configuration and put through the project's own checks (``make
 own_checks``). The target exits 0 only when every sign-off run and every own
-check passes, the clock arrival comparison's listed miss aside. With ``GRADE=1200`` it builds and signs off
-the single layout of the 1.2 GHz grade in the same way.
+check passes, the clock arrival comparison's listed miss aside. ``make
+signoff`` does this for the 1.125 GHz grade and ``make signoff GRADE=1200``
+for the 1.2 GHz grade.
 
 Each sign-off run is given ``SIGNOFF_FLAGS``. With ``--release`` it judges at
 the release bars and plants the release faults, and with ``--record`` it
@@ -64,10 +66,9 @@ so that a second run beside it fits in memory.
 
 Every layout's own checks are the SLVT share, scan shift simulation on the
 final netlist, the four-state reset check and the path report. The released
-1.125 GHz layout and the 1.2 GHz grade add the floorplan check. The layouts
-that hand off views (the ECO and the 1.2 GHz grade) add the view check and
-``make check_handoff``, and the ECO adds the gate enable cone check and the
-clock arrival comparison.
+layouts add the floorplan check. The ECO layouts, which hand off the views,
+add the view check, ``make check_handoff``, the gate enable cone check, the
+clock arrival comparison and the macro pin comparison.
 
 Make targets
 ------------
@@ -83,7 +84,7 @@ Target                          Result
                                 the design, checks the floorplan, proves equivalence and runs
                                 sign-off's early run and function checks. The 1.2 GHz grade is
                                 placed, its floorplan checked and its early run made. Last,
-                                the ECO configuration's lock, design and bench checks run on
+                                both ECO configurations' lock, design and bench checks run on
                                 the patched RTL.
 ``make place``                  Synthesis, floorplan and placement.
 ``make cases``                  Testbench cases written from the model. They must equal the
@@ -95,8 +96,8 @@ Target                          Result
                                 arc sessions and 6 pulse-width sessions of one thread each,
                                 about 80 minutes at seven at a time (run 024).
 ``make handoff``                Run after ``make signoff``. Gathers the views with the GDS,
-                                and the netlist and parasitics as sign-off timed them, for the
-                                ECO in ``build/gating/handoff/``.
+                                and the netlist and parasitics as sign-off timed them, for an
+                                ECO in its ``handoff/`` folder.
 ``make check_handoff``          Times the hand-off in fresh sessions against sign-off and
                                 compares the Liberty views with the netlist, with a bound
                                 of 1 ps.
@@ -111,7 +112,12 @@ Target                          Result
                                 stall's endpoints with the released layout's and times each
                                 macro clock gate's enable.
 ``make clock_compare``          Compares each clock sink's arrival in the ECO layout with the
-                                released layout's, at SS and FF.
+                                released layout's, at SS and FF, early and late.
+``make macro_pin_compare``      Times every signal pin of the nine macros on sign-off's
+                                parasitics, setup at SS and hold at FF in both modes, on the
+                                released layout and the ECO's, and fails where an ECO pin falls
+                                under the released design's worst slack or its own released
+                                slack, whichever is smaller.
 ``make macro_clock_power``      The released layout's macro clock power on the workload, and
                                 what it would be with the gates in place.
 ``make design``                 Writes ``build/1200/design.json`` when ``GRADE=1200`` is set.
@@ -131,8 +137,9 @@ Hand-off
 --------
 
 ``make VARIANT=eco handoff`` collects the 1.125 GHz hand-off from the ECO
-layout, and its views are the ones committed in ``views/``. The 1.2 GHz grade
-hands off the same set of files, with its views in ``views/1200/``. Sign-off's
+layout, and its views are the ones committed in ``views/``. ``make GRADE=1200
+VARIANT=eco handoff`` does the same for the 1.2 GHz grade, with its views in
+``views/1200/``. Sign-off's
 ``rebuilt`` check compares the 14 committed views with a fresh build.
 
 Scripts
