@@ -6,7 +6,8 @@ requirements and the plan, and who worked concrete cases through it. A second
 set of cases came later from a reading of the plan alone. Every case of these
 two reviews held against the plan as first written, and the plan and the
 specification were changed before the RTL was written. The macro clock gating
-of release 1.5 was reviewed in the same way before its ECO was built. The last column names the testbench run
+of release 1.5, and that of the 1.2 GHz grade in release 1.6, were reviewed in
+the same way before each ECO was built. The last column names the testbench run
 (``+test=NAME``) or flow run that shows each case handled.
 
 First review
@@ -206,6 +207,50 @@ register files' separate read and write gates, a write and a read to one
 address, scan shift through ``scan_en``, and the power arithmetic (27.5 mW of
 fixed estimates and 33.3 mW of clock pin energy). ICGx1 to ICGx3 miss the
 60 ps clock slew into a macro's 27 fF, and ICGx5 to ICGx8DC meet it.
+
+Review of the 1.2 GHz macro clock gating
+----------------------------------------
+
+The plan for gating the 1.2 GHz grade in release 1.6 was reviewed in the same
+way before its ECO was built, with release 1.5's sign-off figures at hand.
+One case changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The fallback for a macro pin that no gate size keeps within 5 ps on
+       all four derated edges held each macro's input hold at FF and output
+       setup at SS to the released figures or better. On sign-off's
+       parasitics in 1.5 the eigenvector RAMs, which already have the kit's
+       fastest gate (ICGx8DC at SLVT), moved +6.8 to +8.5 ps on their late
+       FF edge while ``u_eig2``'s early FF edge moved +1.2 ps, a split at one
+       corner that no resize removes, and their input hold fell from 32.2,
+       23.1 and 25.7 ps to 24.8, 17.9 and 19.9 ps. The rule could not be met,
+       would have put delay cells into the frozen layout for no timing need,
+       and bounded nothing on the early SS edge, which sets macro input
+       setup.
+     - medium
+     - Each macro pin is held on sign-off's parasitics to input setup at SS,
+       input hold at FF and the setup and hold of the paths from its
+       outputs, each at least the released grade's worst slack (+32.5 ps
+       setup and +9.1 ps hold at 1.2 GHz) or its own released slack where
+       that was smaller. The eigenvector RAMs' expected loss of 7 to 9 ps of
+       input hold is stated. A pin under the bound would get delay cells in
+       fill space with every other cell locked, counted by the frozen check.
+     - ``make macro_pin_compare`` at both grades (run 030, lowest margin
+       +2.95 ps at 1.2 GHz, no delay cell needed) and the frozen check of
+       the 1.2 GHz ECO
+
+The same reading found these sound: the power arithmetic (35.5 mW of clock
+pin energy and 29.3 mW of fixed estimate at 1.2 GHz, about 47.9 mW
+predicted), the gate enables' setup at 833 ps (about +143 ps), the quoted
+margins of run 023, the frozen start, and the read, write, stall, reset and
+scan cases, which are those of 1.5 since the patch and the RTL are the same.
 
 Decisions in the implementation
 -------------------------------

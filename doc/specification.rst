@@ -578,31 +578,33 @@ sign-off where 8 ps would do. The beat registers still take their clock about
 Macro clock gating
 ------------------
 
-From release 1.5 the 1.125 GHz grade clocks each of its 11 macro clock pins
-through a clock gate of its own. The macro views charge 1.345 pJ on every edge
+From release 1.5 the 1.125 GHz grade, and from release 1.6 the 1.2 GHz grade,
+clocks each of its 11 macro clock pins through a clock gate of its own. The macro views charge 1.345 pJ on every edge
 of a clock pin, whether the macro is enabled or not, and with all 11 pins
 clocked in every cycle that is 33.3 mW of the 62.3 mW that the SRAMs draw on
-the workload. Most macros are idle in most cycles of a report (the eigenvector
+the workload at 1.125 GHz, and 35.5 mW of 66.4 mW at 1.2 GHz. Most macros are idle in most cycles of a report (the eigenvector
 RAMs, for example, work only at the end of a solve, in the beam fit and in the
 quantization). A real SRAM charges less for an edge with its enable low, so the
 saving rests on the estimate views.
 
-The gating is a functional ECO on the routed layout of release 1.4 (the final
-DEF of run 019), and the locked RTL is unchanged. A patch in ``eco/`` adds the
-gates to the macro wrappers of a copy of the RTL, and that copy is synthesized
-as the reference of the ECO's equivalence check. The 1.2 GHz grade keeps its
-release 1.4 layout and has no macro gating.
+The gating is a functional ECO on each grade's routed layout of release 1.4
+(the final DEFs of runs 019 and 023), and the locked RTL is unchanged. A patch
+in ``eco/`` adds the gates to the macro wrappers of a copy of the RTL, and that
+copy is synthesized at the grade's clock as the reference of the ECO's
+equivalence check. Both grades use the same patch and the same ECO stage.
+Only the gate cells differ (the cells are SLVT, ``_ASAP7_75t_SL``):
 
-==========================================  =========  ==============================  ======================
-Macro                                       Clock pin  Gate enable                     Gate cell
-==========================================  =========  ==============================  ======================
-``u_cov_sb0/1``, ``u_cov_wb0/1``            ``clk``    ``ce``                          ICGx8DC_ASAP7_75t_SL
-``u_eig0`` to 2                             ``clk``    ``ce``, stall held inactive     ICGx8DC_ASAP7_75t_SL
-``u_est_buf``                               ``rclk``   ``ren``                         ICGx5_ASAP7_75t_SL
-``u_est_buf``                               ``wclk``   ``wen``                         ICGx5_ASAP7_75t_SL
-``u_iter``                                  ``rclk``   ``ren``                         ICGx4_ASAP7_75t_SL
-``u_iter``                                  ``wclk``   ``wen``, stall held inactive    ICGx4_ASAP7_75t_SL
-==========================================  =========  ==============================  ======================
+=================================  =========  ==============================  ==============  ==============
+Macro                              Clock pin  Gate enable                     1.125 GHz       1.2 GHz
+=================================  =========  ==============================  ==============  ==============
+``u_cov_sb0/1``, ``u_cov_wb0/1``   ``clk``    ``ce``                          ICGx8DC         ICGx5p33DC
+``u_eig0``                         ``clk``    ``ce``, stall held inactive     ICGx8DC         ICGx6p67DC
+``u_eig1``, ``u_eig2``             ``clk``    ``ce``, stall held inactive     ICGx8DC         ICGx8DC
+``u_est_buf``                      ``rclk``   ``ren``                         ICGx5           ICGx5
+``u_est_buf``                      ``wclk``   ``wen``                         ICGx5           ICGx5
+``u_iter``                         ``rclk``   ``ren``                         ICGx4           ICGx4
+``u_iter``                         ``wclk``   ``wen``, stall held inactive    ICGx4           ICGx4
+=================================  =========  ==============================  ==============  ==============
 
 A RAM's gate is enabled by its access enable before the stall is ORed in
 (``ce``), and a register file's read and write gates by ``ren`` and ``wen``.
@@ -611,19 +613,36 @@ the stall, so the stall also lies inside those enables. Their gates take the
 enable with the stall held inactive, so that no gate enable becomes an
 endpoint of the stall. In the layout the cells between the stall and each such
 enable are copied with the stall at its inactive value and reduced by their
-constant inputs (seven copies). Where synthesis kept ``ce`` only inverted,
-ahead of a NAND that forms the stall OR, the gate takes it through an inverter
-(five gates). The test enable of every gate is ``scan_en``, as for the other 81
+constant inputs (seven copies at either grade). Where synthesis kept ``ce``
+only inverted, ahead of a NAND that forms the stall OR, the gate takes it
+through an inverter (five gates at 1.125 GHz, two at 1.2 GHz). At 1.2 GHz
+synthesis merged the stall OR of the three eigenvector RAMs' ``ce`` into an
+AO32, and with the stall inactive that cell reduces to an AND3 of the access
+terms, which the layout adds beside it. The test enable of every gate is ``scan_en``, as for the other 81
 gates, so scan shift clocks the macros as before. Every data, address and
 enable pin of a macro keeps its net.
 
 Each gate is placed where its macro's clock buffer (BUFx12) stood, and the
-gate is sized so that the macro clock pin's arrival at SS and at FF stays
-within 5 ps of the released layout's. A RAM's buffer drove one pin, and an
-ICGx5 there came out 17 ps late at SS, so the RAMs take the SLVT gate, which
-is fast enough to make up for its heavier clock pin on the parent net. A
-register file's buffer drove both of its pins, so a smaller gate on each pin
-lands near the old arrival. The 5 ps bound does not protect hold by itself,
+gate is sized so that the macro clock pin's arrival stays within 5 ps of the
+released layout's. A RAM's buffer drove one pin, and an ICGx5 there came out
+17 ps late at SS, so the RAMs take an SLVT gate with a DC output stage, which is
+fast enough to make up for its heavier clock pin on the parent net (7.07 fF
+against 2.59 fF for the plain gates). A register file's buffer drove both of
+its pins, so a smaller gate on each pin lands near the old arrival.
+
+The 1.125 GHz gates were sized on the flow's extraction, late at SS and early
+at FF. On sign-off's parasitics six of their pins then moved by up to 8.5 ps
+on the other two edges. The 1.2 GHz gates were therefore sized on sign-off's
+own extraction of trial layouts, with the early and late arrival at both
+corners. Nine of the 11 pins land within 5 ps on all four edges. The
+eigenvector RAMs' gates share one feed buffer, whose load the DC clock pins
+double, and its slower edge leaves ``u_eig1`` and ``u_eig2`` up to 8.4 ps
+late at FF. What is held at every grade is the timing at each macro's pins on
+sign-off's parasitics: setup at SS and hold at FF at every signal pin in both
+modes, each at least the released design's worst slack or the pin's own
+released slack where that was smaller.
+
+The 5 ps bound does not protect hold by itself,
 because many macro inputs were repaired to just their margin and the reroute
 moves neighbouring clock wires. The ECO therefore re-times every clock sink at
 SS and FF against the released layout and ends with the released ECO's hold

@@ -33,6 +33,23 @@ pmi_engine_1200,setup_slack_ns,0.032489
 pmi_engine_1200,synth_cells,56058
 pmi_engine_1200,timed_endpoints,47148
 pmi_engine_1200,wire_length_um,487014
+pmi_engine_1200_eco,bench_lanes,2
+pmi_engine_1200_eco,bench_report_cycles,56983
+pmi_engine_1200_eco,cell_area_um2,9720.46
+pmi_engine_1200_eco,core_area_um2,32471.3
+pmi_engine_1200_eco,die_area_um2,33257.7
+pmi_engine_1200_eco,die_aspect,1.19838
+pmi_engine_1200_eco,excepted_endpoints,1698
+pmi_engine_1200_eco,exceptions,15
+pmi_engine_1200_eco,hold_slack_ns,0.0091
+pmi_engine_1200_eco,max_delays_ns,15.833
+pmi_engine_1200_eco,period_ns,0.833
+pmi_engine_1200_eco,power_mw,47.8986
+pmi_engine_1200_eco,report_throughput,113966
+pmi_engine_1200_eco,setup_slack_ns,0.032489
+pmi_engine_1200_eco,synth_cells,56258
+pmi_engine_1200_eco,timed_endpoints,47170
+pmi_engine_1200_eco,wire_length_um,487642
 pmi_engine_eco,bench_lanes,2
 pmi_engine_eco,bench_report_cycles,56984
 pmi_engine_eco,cell_area_um2,9650.46
