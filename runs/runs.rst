@@ -328,3 +328,16 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 17,890 (55.5%)
+   * - 030_macro_clock_gating_1200, 11 macro clock gates as an ECO on run
+       023's layout
+     - a4b08dd
+     - four trial layouts on sign-off's parasitics; sign-off of the ECO with
+       ``--record`` (PARTIAL, 29 passed, goals 11 of 11); path report 0
+       failures; macro pin timing passed; clock arrivals open, two macro
+       pins over 5 ps
+     - +32.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 17,960 (55.8%)
