@@ -7,13 +7,12 @@ specified in the PMI engine interface specification. This page gives what the
 integrator needs to place, clock, power, test and time the block, with figures
 from the layout of run 019, which the flow rebuilds from a clean checkout.
 
-In release 1.5 the 1.125 GHz grade is handed over with macro clock gating
-(the specification's section Macro clock gating), a functional ECO on that
-layout that keeps its outline, pins, ports and every placed cell but the nine
-macro clock buffers. The views in ``views/`` are the ECO layout's, and the
-figures that the ECO changes (clock arrivals, power and the views) come from
-run 027. The 1.2 GHz grade keeps its release 1.4 layout and has no macro
-gating.
+From release 1.6 both grades are handed over with macro clock gating (the
+specification's section Macro clock gating), a functional ECO on each grade's
+released layout that keeps its outline, pins, ports and every placed cell but
+the nine macro clock buffers. The views in ``views/`` and ``views/1200/`` are
+the ECO layouts', and the figures that the ECO changes (clock arrivals, power
+and the views) come from run 027 at 1.125 GHz and run 030 at 1.2 GHz.
 
 The block comes in two speed grades, 1.125 GHz and 1.2 GHz (``core_clk`` at
 889 and 833 ps), built from the same RTL on the same outline, pins, macros and
@@ -21,7 +20,8 @@ scan chains (``make GRADE=1200`` builds the second in ``build/1200/``). Either
 drops into the same place. The grades differ in the core clock, the stream
 budgets, which keep their share of the cycle, and the SRAM power estimates
 (the specification's speed grades). Figures of the 1.2 GHz grade come from
-run 023, and its views lie in ``views/1200/`` under the same names.
+run 023 unless run 030 is named, and its views lie in ``views/1200/`` under
+the same names.
 
 The estimate buffer's register file (fakeregfile_128x64) is laid out and
 signed off against a copy of its abstract whose M4 supply stripes stop
@@ -75,12 +75,15 @@ registers arrive within 23.5 ps of the mean (21.8 ps). The worst slew at a
 register clock pin is 45.2 ps at TT (40.1 ps). The SRAMs are clocked from one
 level below the root buffer, through twins of that level's drivers, 20 to
 45 ps (SS) ahead of the registers that write them, which covers most of their
-input hold. At 1.125 GHz each macro clock pin then has a clock gate of its
-own where the macro's buffer stood, and every macro clock pin arrives within
-8.5 ps of the release 1.4 layout at SS and FF (``make clock_compare``). Six
-of them move by more than the 5 ps aimed at: the south banks' early arrival
-at SS by up to 7.0 ps and the eigenvector RAMs' late arrival at FF by up to
-8.5 ps (run 027).
+input hold. Each macro clock pin then has a clock gate of its own where the
+macro's buffer stood, and every macro clock pin arrives within 8.5 ps of the
+release 1.4 layout at SS and FF, early and late (``make clock_compare``). At
+1.125 GHz six of them move by more than the 5 ps aimed at, the south banks'
+early arrival at SS by up to 7.0 ps and the eigenvector RAMs' late arrival at
+FF by up to 8.5 ps (run 027). At 1.2 GHz two do, ``u_eig1`` by up to 6.5 ps
+and ``u_eig2`` by 8.4 ps, both late at FF (run 030). Every macro pin keeps
+its setup at SS and hold at FF to the released grade's worst slack or its own
+released slack (``make macro_pin_compare``).
 
 ===============================  ================  ================  ===============  ==========
 Ports                            Input             Output            Clock            Load
@@ -160,14 +163,19 @@ height of the core: 18 of ``VDD`` and 19 of ``VSS``, each 0.544 um wide, every
 10.8 um for each net, interleaved (the second table under the pins above gives
 their places). The modem's M8 straps land on them.
 
-On the sustained workload the 1.125 GHz grade with macro clock gating draws
-44.9 mW at TT, 34.8 mW of it in the SRAMs (run 027). Without the gates it drew 72.6 mW, 62.3 mW of it in the SRAMs
-(run 019), and the gates were predicted to bring that to 44.9 and 34.8 mW from
-each macro clock pin's enabled cycles in the workload. Fed over all its M7
-pins, its own static drop is 0.44% of the supply on ``VDD`` and 0.42% on
-``VSS``, against a limit of 2% per rail. At 1.2 GHz, which has no macro gating, the block draws 77.4 mW, 66.4 mW
-of it in the SRAMs, whose estimates scale with the clock, and drops 1.05% on
-``VDD`` (7.3 mV) and 0.92% on ``VSS`` (run 023). The drop through the modem's
+On the sustained workload at TT, with macro clock gating:
+
+=========  ==============  ===============  ==================  ======================
+Grade      Power           Of it in SRAMs   Without the gates   Static drop, VDD, VSS
+=========  ==============  ===============  ==================  ======================
+1.125 GHz  44.9 mW         34.8 mW          72.6 mW (run 019)   0.44%, 0.42% (run 027)
+1.2 GHz    47.9 mW         37.1 mW          77.4 mW (run 023)   0.53%, 0.62% (run 030)
+=========  ==============  ===============  ==================  ======================
+
+Each figure with the gates was predicted before its ECO's sign-off from each
+macro clock pin's enabled cycles in the workload (44.9 and 47.9 mW), and the
+SRAM estimates scale with the clock. The drop is that of the block fed over
+all its M7 pins, against a limit of 2% per rail. The drop through the modem's
 M8 and M9 comes on top, so the chip's budget for the block's rails is this
 share plus the grid's.
 
@@ -184,9 +192,10 @@ Hand-off views
 The block is handed over as the files below. ``make handoff_views`` builds the
 committed views from the final layout, before the sign-off run, and
 ``make views`` copies them into ``views/``, where sign-off's ``rebuilt`` check
-holds them equal to a fresh build. The 1.125 GHz views are built from the
+holds them equal to a fresh build. Each grade's views are built from its
 macro clock gating layout (``make VARIANT=eco handoff_views``, in
-``build/gating/``) and compared by the ECO's sign-off configuration. After
+``build/gating/`` and ``build/1200/gating/``) and compared by the ECO's
+sign-off configuration. After
 the whole sign-off run, ``make handoff`` adds the GDS, the netlist and the parasitics that sign-off
 timed to ``build/handoff/``, and it stops if that run read another layout.
 ``make check_handoff`` times the hand-off as an integrator would and compares
@@ -383,7 +392,7 @@ the views' high-pulse tables are 2.59 ps optimistic against sign-off, although
 they lie within 0.51 ps of the netlist as the check times it.
 
 The 1.2 GHz grade's views are the same files in ``views/1200/``, built by
-``make GRADE=1200 handoff_views``. Its LEF has the same header and pins as the
+``make GRADE=1200 VARIANT=eco handoff_views``. Its LEF has the same header and pins as the
 1.125 GHz grade's, line for line, and differs only in the obstructions of its
 own routing, and its north pin file is identical. Its SDCs differ in the grade
 lines at their head (the period and the stream budgets) and in the reference
