@@ -242,6 +242,7 @@ HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 STA_ONE = sta -no_splash -threads 1 -exit
 HANDOFF_ENV = FLOW_DIR=$(CURDIR)/flow MACRO_LEF_DIR=$(CURDIR)/$(MACRO_LEF_DIR) LAYOUT_DEF=$(CURDIR)/$(FINAL_DEF)
 OPENROAD_RUN = openroad -no_splash -no_init -threads $(NUM_THREADS) -exit
+OPENROAD_ONE = openroad -no_splash -no_init -threads 1 -exit
 VIEW_FILES := pmi_engine.lef $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call VIEW_NAME,$(mode),$(corner)).lib)) \
   $(notdir $(HANDOFF_SDCS)) pmi_engine_north_pins.txt
 
@@ -430,8 +431,8 @@ handoff_port_runs:
 	done; while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; exit $$status
 
 # The hand-off SDC of one mode at one corner against the mode's own constraints, both timed on the final
-# netlist (without its tap cells, which have no timing view) and the hand-off parasitics in one-corner sessions,
-# with no sign-off run needed; the fault of a swapped reference register runs it. check_handoff_view then times
+# netlist (without its tap cells, which have no timing view) and the hand-off parasitics in one-corner sessions
+# of OpenROAD, where the constraints take their budget references as in sign-off, with no sign-off run needed; the fault of a swapped reference register runs it. check_handoff_view then times
 # the mode's Liberty view at that corner against the same netlist at the SDC's slews and loads; the fault of a
 # moved arc runs it.
 HANDOFF_CHECK_MODE ?= func
@@ -459,9 +460,9 @@ handoff_one:
 	for side in handoff constraints; do \
 	  ( if [ $$side = constraints ]; then export CONSTRAINTS=$(CURDIR)/constraints/pmi_engine_$(HANDOFF_CHECK_MODE).sdc; fi; \
 	    FLOW_DIR=$(CURDIR)/flow HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) NETLIST=$(CURDIR)/$(HANDOFF_ONE_DIR)/pmi_engine.v \
-	      SPEF=$(CURDIR)/$(HANDOFF_SPEF) MODE=$(HANDOFF_CHECK_MODE) CORNER=$(HANDOFF_CHECK_CORNER) \
+	      SPEF=$(CURDIR)/$(HANDOFF_SPEF) MODE=$(HANDOFF_CHECK_MODE) CORNER=$(HANDOFF_CHECK_CORNER) MACRO_LEF_DIR=$(CURDIR)/$(MACRO_LEF_DIR) \
 	      OUT=$(CURDIR)/$(HANDOFF_ONE_DIR)/$$side/$$name.tsv \
-	      $(STA_ONE) scripts/handoff_timing.tcl > $(HANDOFF_ONE_DIR)/$$side/$$name.log 2>&1 \
+	      $(OPENROAD_ONE) scripts/handoff_timing_db.tcl > $(HANDOFF_ONE_DIR)/$$side/$$name.log 2>&1 \
 	    || { rm -f $(HANDOFF_ONE_DIR)/$$side/$$name.tsv; tail -20 $(HANDOFF_ONE_DIR)/$$side/$$name.log; exit 1; } ) & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
 
