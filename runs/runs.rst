@@ -341,3 +341,15 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - 17,960 (55.8%)
+   * - 031_views_driver_slews, both grades' views with the scan inputs at
+       their drivers' slews
+     - 9e50fdd, b51d1e6, 2215b08
+     - views of both ECO layouts rebuilt and checked (0 of 16,986 port
+       figures over 1 ps at either grade; 2,445 optimistic up to +0.16 ps and
+       4,334 up to +0.14 ps); the hand-off SDC check moved to OpenROAD
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
