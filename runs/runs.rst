@@ -353,3 +353,14 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - n/a
      - n/a
      - n/a
+   * - 032_drc_change_windows_1_6, DRC windows of both ECOs' changes
+     - 45f6b7a, 2215b08
+     - seeded DRC draws of both ECO layouts: 72 of the 1.125 GHz change's 78
+       windows checked over 21 draws, 102 of the 1.2 GHz change's 109 over
+       14, none with a judged violation
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
