@@ -1,6 +1,113 @@
 Release notes
 =============
 
+1.6
+---
+
+Released on 2026-12-25 from commit 2215b08, with one release run for each
+grade: a fresh clone built from an empty folder with ``make signoff
+SIGNOFF_FLAGS=--release`` (run 033, from commit 45f6b7a) and ``make signoff
+GRADE=1200 SIGNOFF_FLAGS=--release`` (run 034, from commit 2215b08), each of
+which builds the grade's released layout and the macro clock gating ECO on it
+and signs off both. The commits between the two change only the hand-off SDC
+check, the 1.2 GHz grade's views and records, and documents, and nothing that
+the 1.125 GHz layouts, views or configurations are built from. The two runs
+were meant to run one after the other, but they overlapped by 27 minutes: the
+1.2 GHz run was started while the 1.125 GHz one was in its ECO's sign-off,
+because in sequence they would not have ended within the working session.
+Each ran in its own clone and folder with its cores capped, and at least 25 GB
+of memory stayed available whenever it was looked at.
+
+All four configurations passed at the release bars. At 1.125 GHz the
+released layout's passed with 30 checks, faults 4 of 4 and record 19 of 19,
+and the ECO's with 32 checks, faults 8 of 8, rebuilt 14 of 14 and record 19
+of 19 (run 033). At 1.2 GHz the same counts held (run 034). Every own check of
+the four layouts passed, each ECO's clock arrival comparison with its listed
+miss, and ``make signoff`` exited 0 at both grades. Both 1.125 GHz DEFs are
+byte-identical to release 1.5's (MD5 beginning 4dffa6af and d4bfd495), the
+released 1.2 GHz DEF to run 023's (SHA-256 beginning 78e5fdfc), and every
+view built in either run equals the committed one. Later commits change only
+documents, run records and the open items file.
+
+==========================  =====================================  ======================  ===============  ===========
+Layout                      Sign-off configuration                 Build folder            Development run  Release run
+==========================  =====================================  ======================  ===============  ===========
+1.125 GHz, released         ``signoff/pmi_engine.toml``            ``build/``              run 019          run 033
+1.125 GHz, macro gating     ``signoff/pmi_engine_eco.toml``        ``build/gating/``       run 027          run 033
+1.2 GHz, released           ``signoff/pmi_engine_1200.toml``       ``build/1200/``         run 023          run 034
+1.2 GHz, macro gating       ``signoff/pmi_engine_1200_eco.toml``   ``build/1200/gating/``  run 030          run 034
+==========================  =====================================  ======================  ===============  ===========
+
+This release gates the SRAM clocks of the 1.2 GHz grade of release 1.5
+(commit ea6ce56) with the same functional ECO as the 1.125 GHz grade, on the
+grade's routed layout, the final DEF of run 023 (SHA-256 beginning
+78e5fdfc). The locked RTL, the locked patch ``eco/macro_clock_gating.patch``,
+the outline, the pins, the scan chains and every target stay as they were.
+Both grades' hand-off views are rebuilt. The 1.125 GHz layouts are those of
+release 1.5, byte for byte.
+
+* ``VARIANT=eco`` now builds on either grade. The patched RTL is synthesized
+  at the grade's clock (56,258 cells at 833 ps) as the ECO's ``files.synth``,
+  and ``make GRADE=1200 VARIANT=eco gating_enable_cone`` finds no stall
+  register in any gate enable's cone of that netlist.
+* The ECO stage is the same script with the grade as a parameter, and it
+  finds every buffer, enable net and stall-free copy by query. At 1.2 GHz
+  synthesis merged the stall OR of the three eigenvector RAMs' ``ce`` into an
+  AO32, which the stage now reduces with the stall inactive (to an AND3). It
+  adds 20 cells, removes the nine BUFx12 and routes 44 nets again, and the
+  hold round at the 8 ps margin found nothing to repair.
+* The gate cells come from a file per grade (``flow/gate_cells_1200.tcl``),
+  sized on sign-off's own parasitics of four trial layouts with the early and
+  late arrival at SS and FF (run 030). Nine of the 11 macro clock pins land
+  within the 5 ps aim on all four edges. ``u_eig1`` and ``u_eig2`` arrive up
+  to 6.5 and 8.4 ps late at FF, because the DC gates' clock pins double the
+  load of their feed buffer, and that stays open
+  (``macro_clock_arrival_1200``).
+* ``make macro_pin_compare`` is a new own check of both ECOs. It times every
+  signal pin of the nine macros on sign-off's parasitics, setup at SS and
+  hold at FF in both modes, and holds each to the released design's worst
+  slack or its own released slack where that was smaller. Both ECOs pass it,
+  with lowest margins of +3.49 ps (1.125 GHz) and +2.95 ps (1.2 GHz), so no
+  delay cell was needed.
+* ``signoff/pmi_engine_1200_eco.toml`` has the released 1.2 GHz DEF as its
+  frozen start, the nine buffers excepted, goals set from the prediction
+  (47.90 mW in all and 37.08 mW in the SRAMs, 2% each side), its own record
+  rows, the views in ``views/1200/`` and the faults that moved there from the
+  released 1.2 GHz configuration, which now compares no views.
+* The Liberty arc sessions hold ``scan_mode`` and ``scan_en`` at their
+  drivers' slews, the cause of the optimistic reset figures measured in 1.5.
+  The 1.125 GHz views' optimistic figures fell from 2,500 up to +0.54 ps to
+  2,445 up to +0.16 ps, and the 1.2 GHz ECO views have 4,334 up to +0.14 ps,
+  none over 1 ps (run 031). ``views_optimism`` stays open with these figures.
+* The hand-off SDC check (``make check_handoff_sdc``) now times in OpenROAD
+  with the abstracts read. In plain OpenSTA sign-off's helper counted the
+  macros' read clocks in the mean clock arrival, which picked another
+  ``core_clk`` reference than sign-off on the 1.2 GHz ECO (run 031).
+* The routing stage, the hold ECO and the gating stage share their steps in
+  ``flow/reroute.tcl``, and the clock arrival and path report sessions find
+  the macro clock gates in ``scripts/macro_gates.tcl``. Rebuilt after that
+  change, every released and ECO DEF is byte-identical to its release's.
+* ``make signoff`` at either grade builds and signs off the released layout
+  and its ECO, and ``make ci`` runs both ECO configurations' lock, design and
+  bench checks.
+* The README is under 10 kB, and the build notes are a document of their own
+  (Building and checking).
+
+===========================================  ====================================  ====================================
+Figure (1.2 GHz)                             1.5 (run 023)                         1.6 (run 030)
+===========================================  ====================================  ====================================
+Workload power at TT                         77.43 mW                              47.90 mW
+SRAM power at TT                             66.45 mW                              37.07 mW
+Static drop, VDD and VSS                     1.05, 0.92%                           0.53, 0.62%
+Setup WNS, func at SS                        +32.5 ps                              +32.5 ps
+Hold WNS, func and shift at FF               +9.1, +9.1 ps                         +9.1, +9.1 ps
+Worst macro input hold at FF                 +15.25 ps (``u_cov_wb0``)             +12.05 ps (``u_cov_wb0``)
+Largest macro clock arrival move             n/a                                   +8.4 ps (late at FF, ``u_eig2``)
+Worst macro clock gate enable setup at SS    no gates                              +173.5 ps (``u_cov_sb1``)
+Placed cells                                 61,005                                61,016
+Wire length                                  487,014 um                            487,642 um
+===========================================  ====================================  ====================================
+
 1.5
 ---
 

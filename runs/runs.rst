@@ -364,3 +364,29 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - n/a
+   * - 033_release_1_6_1125, the 1.125 GHz grade's released layout and ECO
+     - 45f6b7a
+     - release run from a fresh clone (PASS at the release bars for both
+       configurations: 30 checks, faults 4 of 4, and 32 checks, faults 8 of
+       8, rebuilt 14 of 14, record 19 of 19 each); every own check passed,
+       the clock arrival comparison open as a listed miss; ``make signoff``
+       exit 0
+     - +32.1
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 17,890 (55.5%)
+   * - 034_release_1_6_1200, the 1.2 GHz grade's released layout and ECO
+     - 2215b08
+     - release run from a fresh clone (PASS at the release bars for both
+       configurations: 30 checks, faults 4 of 4, and 32 checks, faults 8 of
+       8, rebuilt 14 of 14, record 19 of 19 each); every own check passed,
+       the clock arrival comparison open as a listed miss; ``make signoff``
+       exit 0; overlapped run 033 by 27 minutes
+     - +32.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 17,960 (55.8%)
