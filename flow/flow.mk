@@ -224,7 +224,8 @@ spare: $(SPARE_DB)
 SPARE_MAPS := $(SPARE_BUILD)/maps
 SPARE_TILES := $(SPARE_MAPS)/tiles.csv
 SPARE_REACH := 25
-SPARE_MARGIN := 6
+SPARE_MARGIN := 6.5
+SPARE_STALL_KEEPOUT := 1.5
 SPARE_FULL := 0.6
 GATE_FINAL := $(GATE_BUILD)/final
 spare_maps: $(SPARE_TILES)
@@ -241,16 +242,16 @@ $(SPARE_TILES): $(SPARE_MAPS)/inputs.sha
 
 $(SPARE_DIR)/inputs.sha: $(GATING_DB) $(SPARE_TILES) $(FLOW_SEQ) FORCE
 	@mkdir -p $(@D)
-	@scripts/stamp.sh $@ $(NUM_THREADS) $(SPARE_REACH) $(SPARE_MARGIN) -- $(FLOW_COMMON) flow/spare.tcl flow/reroute.tcl flow/write_views.tcl \
+	@scripts/stamp.sh $@ $(NUM_THREADS) $(SPARE_REACH) $(SPARE_MARGIN) $(SPARE_STALL_KEEPOUT) -- $(FLOW_COMMON) flow/spare.tcl flow/reroute.tcl flow/write_views.tcl \
 	  scripts/spare_cover.py $(FUNC_SDC) $(SHIFT_SDC) $(GATE_FINAL)/pmi_engine.def $(SPARE_TILES)
 
 $(SPARE_DB): $(SPARE_DIR)/inputs.sha
 	@echo "spare cells"
 	@mkdir -p $(FINAL_DIR)
 	$(LAYOUT_ENV) SDC_SHIFT=$(CURDIR)/$(SHIFT_SDC) IN_DB=$(CURDIR)/$(GATE_FINAL)/pmi_engine.odb OUT_DIR=$(CURDIR)/$(SPARE_DIR) \
-	  SPARE_TILES=$(CURDIR)/$(SPARE_TILES) SPARE_REACH=$(SPARE_REACH) SPARE_MARGIN=$(SPARE_MARGIN) \
+	  SPARE_TILES=$(CURDIR)/$(SPARE_TILES) SPARE_REACH=$(SPARE_REACH) SPARE_MARGIN=$(SPARE_MARGIN) SPARE_STALL_KEEPOUT=$(SPARE_STALL_KEEPOUT) \
 	  $(LAYOUT_RUN) flow/spare.tcl > $(SPARE_DIR)/spare.log 2>&1 || { tail -20 $(SPARE_DIR)/spare.log; exit 1; }
-	@grep -E '^(registers|spare|control area|nets routed|routing markers|worst slack|tns)' $(SPARE_DIR)/spare.log
+	@grep -E '^(registers|spare|stall keep-out|control area|nets routed|routing markers|worst slack|tns)' $(SPARE_DIR)/spare.log
 	cp $(SPARE_DIR)/pmi_engine.def $(SPARE_DIR)/pmi_engine.v $(SPARE_DIR)/pmi_engine_*.sdc $(SPARE_DIR)/pmi_engine_*.spef $(FINAL_DIR)/
 	cp $(SPARE_DIR)/pmi_engine.odb $(FINAL_DIR)/pmi_engine.odb
 

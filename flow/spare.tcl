@@ -59,10 +59,39 @@ foreach {kind master} $spare_cells {
   if {[$db findMaster $master] eq "NULL"} { error "spare $kind: no cell $master in the LEF" }
 }
 
+# Keep-out round the stall flops' output nets
+# A tie net on the track beside hold_q's output net added 0.13 fF to it and took 1.1 ps from the stall,
+# so no spare cell comes within the keep-out of these nets' pins and wire shapes, and no cluster is sited there.
+set keepout [expr {round($::env(SPARE_STALL_KEEPOUT) * $dbu)}]
+set keepout_boxes {}
+set stall_nets {}
+foreach cell [get_cells {u_stall.hold_q* u_egress.need* u_cov_seq.in_need*}] {
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend stall_nets [$iterm getNet] }
+  }
+}
+if {[llength $stall_nets] < 3} { error "stall flops: [llength $stall_nets] output nets found, 3 or more expected" }
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net $stall_nets {
+  set boxes [lmap iterm [$net getITerms] { $iterm getBBox }]
+  if {[$net getWire] eq "NULL"} { error "stall net [$net getName] has no wire" }
+  $shape_iterator begin [$net getWire]
+  while {[$shape_iterator next $shape]} { lappend boxes [$shape getBox] }
+  foreach box $boxes {
+    lappend keepout_boxes [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+      [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+  }
+}
+set keepout_file [open $out/keepout.txt w]
+foreach box $keepout_boxes { puts $keepout_file [join [lmap value $box { format %.3f [expr {$value / double($dbu)}] }] { }] }
+close $keepout_file
+puts "stall keep-out: [llength $stall_nets] nets, [llength $keepout_boxes] boxes"
+
 # Sites from the cover of the registers
 set sites_file $out/clusters.txt
 set cover [exec python3 $::env(FLOW_DIR)/../scripts/spare_cover.py --registers $out/registers.txt --tiles $::env(SPARE_TILES) \
-  --reach $::env(SPARE_REACH) --margin $::env(SPARE_MARGIN) --out $sites_file]
+  --reach $::env(SPARE_REACH) --margin $::env(SPARE_MARGIN) --keepout $out/keepout.txt --out $sites_file]
 puts $cover
 set sites {}
 set sites_in [open $sites_file]
@@ -82,13 +111,17 @@ foreach row [$block getRows] {
 set taken {}
 set channels {}
 
-proc take {spans box {grow 0}} {
+proc take_area {spans x0 y0 x1 y1} {
   upvar #0 $spans taken
-  set first [expr {int(floor(([$box yMin] - $grow - $::row_base) / double($::row_height)))}]
-  set last [expr {int(ceil(([$box yMax] + $grow - $::row_base) / double($::row_height))) - 1}]
+  set first [expr {int(floor(($y0 - $::row_base) / double($::row_height)))}]
+  set last [expr {int(ceil(($y1 - $::row_base) / double($::row_height))) - 1}]
   for {set index $first} {$index <= $last} {incr index} {
-    dict lappend taken $index [list [expr {[$box xMin] - $grow}] [expr {[$box xMax] + $grow}]]
+    dict lappend taken $index [list $x0 $x1]
   }
+}
+
+proc take {spans box {grow 0}} {
+  take_area $spans [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
 }
 
 set halo [expr {round($macro_halo * $dbu)}]
@@ -96,6 +129,7 @@ foreach inst [$block getInsts] {
   take taken [$inst getBBox] [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
 }
 foreach blockage [$block getBlockages] { take channels [$blockage getBBox] }
+foreach box $keepout_boxes { take_area taken {*}$box }
 
 # The legal place nearest a point for a cell of some width: the closest gap of a nearby row that fits it.
 # A cluster sited in a pin channel may use the channel's sites.

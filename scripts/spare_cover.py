@@ -5,7 +5,8 @@ Every register must lie within the reach (Manhattan) of every cell of its neares
 cells spread around its site by up to the margin, so a site covers the registers within reach minus margin.
 Sites are the centres of map tiles that are neither blocked nor full and have room for a cluster. A register
 that no such site reaches (a few lie in the soft pin channels between the eigenvector RAMs) is covered from
-the free sites of the channel it lies in, where the map shows that channel is not full.
+the free sites of the channel it lies in, where the map shows that channel is not full. No site lies in a
+keep-out box.
 """
 import argparse
 import csv
@@ -43,6 +44,22 @@ def read_sites(path, min_free):
     if not sites:
         raise ValueError(f"{path}: no usable tile")
     return sites, channel
+
+
+def read_keepout(path):
+    boxes = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 4:
+                raise ValueError(f"{path}: cannot read '{line.rstrip()}'")
+            boxes.append(tuple(float(value) for value in fields))
+    return boxes
+
+
+def clear_of(site, boxes):
+    x, y = site
+    return not any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
 
 
 def greedy(registers, wanted, sites, radius):
@@ -88,6 +105,7 @@ def main():
     parser.add_argument("--tiles", required=True, help="tile map of the layout (CSV)")
     parser.add_argument("--reach", type=float, default=25.0, help="reach from a register to every cell of its cluster (um)")
     parser.add_argument("--margin", type=float, default=6.0, help="spread of a cluster's cells around its site (um)")
+    parser.add_argument("--keepout", help="boxes (um) that no cluster may come near, x0 y0 x1 y1 a line")
     parser.add_argument("--min-free", type=int, default=400, help="free sites a tile needs to take a cluster")
     parser.add_argument("--out", required=True, help="cluster sites, index and centre (um) a line")
     args = parser.parse_args()
@@ -95,6 +113,12 @@ def main():
     try:
         registers = read_registers(args.registers)
         sites, channel = read_sites(args.tiles, args.min_free)
+        if args.keepout:
+            boxes = read_keepout(args.keepout)
+            usable = len(sites)
+            sites = [site for site in sites if clear_of(site, boxes)]
+            channel = [site for site in channel if clear_of(site, boxes)]
+            print(f"spare cover: {usable - len(sites)} tiles dropped in {len(boxes)} keep-out boxes")
         radius = args.reach - args.margin
         chosen = cover(registers, sites, channel, radius)
     except (OSError, ValueError, KeyError) as error:
