@@ -9,18 +9,23 @@ GRADE ?= 1125
 ifeq ($(GRADE),1125)
 NAME := pmi_engine
 BUILD ?= build
-DESIGN := design.json
+GRADE_DESIGN := design.json
 else
 NAME := pmi_engine_$(GRADE)
 BUILD ?= build/$(GRADE)
-DESIGN := $(BUILD)/design.json
+GRADE_DESIGN := $(BUILD)/design.json
 endif
 
-# VARIANT=eco: the macro clock gating ECO on the grade's released layout, in its own folder
+# The base layout is of the locked RTL with the register interface fix, patched in its own folder
+FIX_BUILD := $(BUILD)/fixed
+DESIGN := $(FIX_BUILD)/design.json
+RTL_FILES ?= $(addprefix $(FIX_BUILD)/rtl/,$(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')))
+BENCH_FILES ?= $(patsubst tb/%,$(FIX_BUILD)/tb/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
+
+# VARIANT=eco: the macro clock gating ECO on the grade's base layout, in its own folder
 VARIANT ?=
 GATE_BUILD := $(BUILD)/gating
 RELEASED_NAME := $(NAME)
-GRADE_DESIGN := $(DESIGN)
 # VARIANT=spare: spare cell clusters placed on the grade's macro clock gating layout
 SPARE_BUILD := $(BUILD)/spare
 ifeq ($(VARIANT),eco)

@@ -1,46 +1,61 @@
-# Macro clock gating ECO: the locked RTL patched in a copy, its design description, synthesis and reset check
+# Patched copies of the locked RTL and testbench, their design descriptions, and the macro clock gating
+# ECO's synthesis and reset check
 
+# The register interface fix goes into every layout: alone on the locked RTL for the grade's base layout,
+# and after the macro clock gating patch for the ECO. It was made on the gating copy, so on the locked RTL
+# its hunks below the gating patch's lines land at an offset.
 GATE_PATCH := eco/macro_clock_gating.patch
-GATE_RTL_DIR := $(GATE_BUILD)/rtl
-GATE_RTL_DONE := $(GATE_RTL_DIR)/patch.log
-GATE_DESIGN := $(GATE_BUILD)/design.json
+FIX_PATCH := eco/register_interface.patch
+FIX_TESTS := eco/register_interface.tests
 LOCKED_RTL := $(sort $(wildcard rtl/*.sv))
+LOCKED_TB := $(sort $(wildcard tb/*.sv))
 DESIGN_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
 
-.PHONY: gating_rtl gating_design gating_synth gating_xcheck
+FIX_RTL_DONE := $(FIX_BUILD)/patch.log
+FIX_DESIGN := $(FIX_BUILD)/design.json
+GATE_RTL_DIR := $(GATE_BUILD)/rtl
+GATE_RTL_DONE := $(GATE_BUILD)/patch.log
+GATE_DESIGN := $(GATE_BUILD)/design.json
 
+.PHONY: fixed_rtl fixed_design gating_rtl gating_design gating_synth gating_xcheck
+
+fixed_rtl: $(FIX_RTL_DONE)
+fixed_design: $(FIX_DESIGN)
 gating_rtl: $(GATE_RTL_DONE)
 gating_design: $(GATE_DESIGN)
 
-# Patched copy
-# The copy is patched in a folder of its own and moved into place only when every hunk applied
-# exactly, so that a patch that is stale against the locked RTL leaves no copy behind.
+# Base copy
+$(FIX_BUILD)/inputs.sha: FORCE
+	@test -n "$(LOCKED_RTL)" -a -n "$(LOCKED_TB)" || { echo "fixed_rtl: no RTL in rtl/ or no testbench in tb/" >&2; exit 1; }
+	@scripts/stamp.sh $@ -- scripts/patch_copy.sh $(FIX_PATCH) $(LOCKED_RTL) $(LOCKED_TB)
+
+$(FIX_RTL_DONE): $(FIX_BUILD)/inputs.sha
+	@echo "patched copy: $(FIX_PATCH)"
+	scripts/patch_copy.sh --allow-offset $(FIX_BUILD) $(FIX_PATCH)
+
+$(FIX_BUILD)/design_inputs.sha: $(FIX_RTL_DONE) $(GRADE_DESIGN) FORCE
+	@scripts/stamp.sh $@ -- $(GRADE_DESIGN) scripts/eco_design.py $(FIX_TESTS) $(FIX_RTL_DONE)
+
+$(FIX_DESIGN): $(FIX_BUILD)/design_inputs.sha
+	python3 scripts/eco_design.py --rtl $(FIX_BUILD)/rtl --tb $(FIX_BUILD)/tb --tests $(FIX_TESTS) $(GRADE_DESIGN) $@
+
+# The base layout's synthesis reads the base copy
+$(BUILD)/synth/inputs.sha: $(FIX_RTL_DONE)
+
+# Gating copy
 $(GATE_BUILD)/rtl_inputs.sha: FORCE
-	@test -n "$(LOCKED_RTL)" || { echo "gating_rtl: no RTL in rtl/" >&2; exit 1; }
-	@scripts/stamp.sh $@ -- $(GATE_PATCH) $(LOCKED_RTL)
+	@test -n "$(LOCKED_RTL)" -a -n "$(LOCKED_TB)" || { echo "gating_rtl: no RTL in rtl/ or no testbench in tb/" >&2; exit 1; }
+	@scripts/stamp.sh $@ -- scripts/patch_copy.sh $(GATE_PATCH) $(FIX_PATCH) $(LOCKED_RTL) $(LOCKED_TB)
 
 $(GATE_RTL_DONE): $(GATE_BUILD)/rtl_inputs.sha
-	@echo "patched RTL: $(GATE_PATCH)"
-	rm -rf $(GATE_RTL_DIR) $(GATE_BUILD)/rtl_patch
-	mkdir -p $(GATE_BUILD)/rtl_patch/rtl
-	cp $(LOCKED_RTL) $(GATE_BUILD)/rtl_patch/rtl/
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	  -d $(GATE_BUILD)/rtl_patch -i $(CURDIR)/$(GATE_PATCH) > $(GATE_BUILD)/rtl_patch/patch.log 2>&1 \
-	  || { cat $(GATE_BUILD)/rtl_patch/patch.log; rm -rf $(GATE_BUILD)/rtl_patch; exit 1; }
-	@! grep -q -i 'offset\|fuzz' $(GATE_BUILD)/rtl_patch/patch.log \
-	  || { cat $(GATE_BUILD)/rtl_patch/patch.log; echo "gating_rtl: the patch no longer fits the locked RTL" >&2; \
-	       rm -rf $(GATE_BUILD)/rtl_patch; exit 1; }
-	mv $(GATE_BUILD)/rtl_patch/rtl $(GATE_RTL_DIR)
-	mv $(GATE_BUILD)/rtl_patch/patch.log $@
-	rm -rf $(GATE_BUILD)/rtl_patch
-	@sed 's/^/  /' $@
+	@echo "patched copy: $(GATE_PATCH) $(FIX_PATCH)"
+	scripts/patch_copy.sh $(GATE_BUILD) $(GATE_PATCH) $(FIX_PATCH)
 
-# Design description of the patched copy; the bench and its models stay as they are
 $(GATE_BUILD)/design_inputs.sha: $(GATE_RTL_DONE) $(GRADE_DESIGN) FORCE
-	@scripts/stamp.sh $@ -- $(GRADE_DESIGN) scripts/eco_design.py $(GATE_RTL_DONE)
+	@scripts/stamp.sh $@ -- $(GRADE_DESIGN) scripts/eco_design.py $(FIX_TESTS) $(GATE_RTL_DONE)
 
 $(GATE_DESIGN): $(GATE_BUILD)/design_inputs.sha
-	python3 scripts/eco_design.py --rtl $(GATE_RTL_DIR) $(GRADE_DESIGN) $@
+	python3 scripts/eco_design.py --rtl $(GATE_RTL_DIR) --tb $(GATE_BUILD)/tb --tests $(FIX_TESTS) $(GRADE_DESIGN) $@
 
 # Synthesis of the patched copy at the grade's clock, the reference of the ECO's equivalence check
 gating_synth: $(GATE_DESIGN)
@@ -54,3 +69,6 @@ gating_xcheck: $(GATE_DESIGN)
 .PHONY: gating_enable_cone
 gating_enable_cone: gating_synth
 	python3 scripts/gate_enable_cone.py $(GATE_BUILD)/synth/pmi_engine.v --gates 11
+
+# Simulation and the reset check of the base copy
+sim xcheck: $(FIX_RTL_DONE)

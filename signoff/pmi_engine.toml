@@ -1,6 +1,7 @@
-# Sign-off configuration of the PMI engine; the limits file is the specification's
+# Sign-off configuration of the PMI engine's base layout; the limits file is the specification's
 include = "signoff/pmi_engine.limits.toml"
-design = "design.json"
+# design.json with the locked RTL and testbench patched by the register interface fix, written by make design
+design = "build/fixed/design.json"
 
 # CI judges the placed layout with -D layout_def=build/place/3_place.def
 [vars]

@@ -1,7 +1,7 @@
-# Sign-off configuration of the PMI engine's 1.2 GHz grade; the limits file is the specification's
+# Sign-off configuration of the PMI engine's 1.2 GHz grade, base layout; the limits file is the specification's
 include = "signoff/pmi_engine_1200.limits.toml"
-# design.json with core_clk at the grade's period, written by make design GRADE=1200
-design = "build/1200/design.json"
+# design.json with core_clk at the grade's period and the register interface fix, written by make design GRADE=1200
+design = "build/1200/fixed/design.json"
 
 # CI judges the placed layout with -D layout_def=build/1200/place/3_place.def
 [vars]

@@ -15,15 +15,15 @@ gds = "build/1200/gating/final/pmi_engine.gds"
 start = "build/1200/final/pmi_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  "u_cov_sb0_u_macro_clk4129",  # macro clock buffer replaced by u_cov_sb0_clk_gate
-  "u_cov_sb1_u_macro_clk4130",  # macro clock buffer replaced by u_cov_sb1_clk_gate
-  "u_cov_wb0_u_macro_clk4131",  # macro clock buffer replaced by u_cov_wb0_clk_gate
-  "u_cov_wb1_u_macro_clk4132",  # macro clock buffer replaced by u_cov_wb1_clk_gate
-  "u_eig0_u_macro_clk4133",     # macro clock buffer replaced by u_eig0_clk_gate
-  "u_eig1_u_macro_clk4134",     # macro clock buffer replaced by u_eig1_clk_gate
-  "u_eig2_u_macro_clk4135",     # macro clock buffer replaced by u_eig2_clk_gate
-  "u_est_buf_u_macro_clk4136",  # macro clock buffer replaced by u_est_buf_rclk_gate and u_est_buf_wclk_gate
-  "u_iter_u_macro_clk4137",     # macro clock buffer replaced by u_iter_rclk_gate and u_iter_wclk_gate
+  "u_cov_sb0_u_macro_clk*",   # macro clock buffer replaced by u_cov_sb0_clk_gate
+  "u_cov_sb1_u_macro_clk*",   # macro clock buffer replaced by u_cov_sb1_clk_gate
+  "u_cov_wb0_u_macro_clk*",   # macro clock buffer replaced by u_cov_wb0_clk_gate
+  "u_cov_wb1_u_macro_clk*",   # macro clock buffer replaced by u_cov_wb1_clk_gate
+  "u_eig0_u_macro_clk*",      # macro clock buffer replaced by u_eig0_clk_gate
+  "u_eig1_u_macro_clk*",      # macro clock buffer replaced by u_eig1_clk_gate
+  "u_eig2_u_macro_clk*",      # macro clock buffer replaced by u_eig2_clk_gate
+  "u_est_buf_u_macro_clk*",   # macro clock buffer replaced by u_est_buf_rclk_gate and u_est_buf_wclk_gate
+  "u_iter_u_macro_clk*",      # macro clock buffer replaced by u_iter_rclk_gate and u_iter_wclk_gate
 ]
 reason = "the ECO gates the macro clock pins on the released layout and keeps its ports, pins, outline and placement; the nine macro clock buffers are replaced by the eleven gates"
 
