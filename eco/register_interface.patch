@@ -241,7 +241,7 @@ index a1679de..930f06a 100644
          stat_ack_q <= 1'b0;
        end
 diff --git a/tb/pmi_engine_tb.sv b/tb/pmi_engine_tb.sv
-index 077a23b..1b75807 100644
+index 077a23b..30607bc 100644
 --- a/tb/pmi_engine_tb.sv
 +++ b/tb/pmi_engine_tb.sv
 @@ -269,13 +269,14 @@ module pmi_engine_tb;
@@ -268,7 +268,7 @@ index 077a23b..1b75807 100644
          default: begin
            // a long stretch at half the reports, as their first word is offered
            if (m_axis_tvalid === 1'b1 && !valid_before && word_queue.size() > 0 &&
-@@ -1214,6 +1216,238 @@ module pmi_engine_tb;
+@@ -1214,6 +1216,265 @@ module pmi_engine_tb;
      check_status(handle, 1'b1);
    endtask
  
@@ -311,7 +311,9 @@ index 077a23b..1b75807 100644
 +    int long_handle;
 +    int short_handle;
 +    int errors_before;
++    int words_before;
 +    logic [63:0] first_word;
++    words_before = words_taken;
 +    long_case = case_first["workload"];
 +    short_case = case_first["resets"];
 +    if (cfg_rank2(report_cfg[long_case]) !== 1'b1 || cfg_thresh(report_cfg[long_case]) !== 20'h40 ||
@@ -325,7 +327,7 @@ index 077a23b..1b75807 100644
 +    // new setting while the long report still computes
 +    wait_first_vector(short_handle);
 +    wait_core(2000);
-+    if (words_taken != 0)
++    if (words_taken != words_before)
 +      fail("the long report ended before the write, so the short one was not queued behind it");
 +    program_config(1'b0, 20'hFFFFF);
 +
@@ -386,8 +388,10 @@ index 077a23b..1b75807 100644
 +    int r;
 +    int handles [5];
 +    int beats_before;
++    int words_before;
 +    r = case_first["resets"];
 +    program_report(r);
++    words_before = words_taken;
 +    ready_limit = words_taken;
 +    ready_mode = READY_LIMIT;
 +    beats_before = beats_accepted;
@@ -407,7 +411,7 @@ index 077a23b..1b75807 100644
 +    ready_limit = words_taken + 2;
 +    wait_beats(beats_before + 5 * report_beat_count[r]);
 +    wait_core(200);
-+    if (m_axis_tvalid !== 1'b1 || m_axis_tlast !== 1'b1 || words_taken != 2)
++    if (m_axis_tvalid !== 1'b1 || m_axis_tlast !== 1'b1 || words_taken != words_before + 2)
 +      fail("the first report's last word is not waiting in the output register with the fifth report in");
 +    expect_busy(5, "five reports in");
 +    for (int i = 0; i < 10; i++) begin
@@ -504,14 +508,37 @@ index 077a23b..1b75807 100644
 +    $display("APB reset placements %0d, idle copy in the first two reads at %0d", placements, stale);
 +  endtask
 +
++  // The four register interface tests in one run, each from both resets as at power-up, with
++  // a count of errors each, since only the first 20 errors are printed.
++  // The APB reset sweep goes first, since the phases it meets depend on the cycles before it.
++  task automatic test_registers();
++    int errors_before;
++    for (int part = 0; part < 4; part++) begin
++      if (part > 0) begin
++        both_resets_pulse();
++        wait_apb_out_of_reset();
++        wait_core(4);
++      end
++      errors_before = errors;
++      case (part)
++        0: test_apb_reset_status();
++        1: test_queued_snapshot();
++        2: test_reports_count();
++        default: test_busy_five();
++      endcase
++      $display("register test %0s: %0d errors", part == 0 ? "apb_reset_status" : part == 1 ? "queued_snapshot" :
++               part == 2 ? "reports_count" : "busy_five", errors - errors_before);
++    end
++  endtask
++
    // Main sequence
    initial begin : main
      string test;
-@@ -1250,6 +1484,11 @@ module pmi_engine_tb;
+@@ -1250,6 +1511,11 @@ module pmi_engine_tb;
      case (test)
        "hold", "workload": cases.push_back("workload");
        "sweep": cases.push_back("resets");
-+      "queued_snapshot": begin
++      "queued_snapshot", "registers": begin
 +        cases.push_back("workload");
 +        cases.push_back("resets");
 +      end
@@ -519,7 +546,7 @@ index 077a23b..1b75807 100644
        default: cases.push_back(test);
      endcase
      if (test == "directed" || test == "apb")
-@@ -1285,6 +1524,10 @@ module pmi_engine_tb;
+@@ -1285,6 +1551,11 @@ module pmi_engine_tb;
        "resets": test_resets();
        "sweep": test_sweep();
        "apb": test_apb();
@@ -527,6 +554,7 @@ index 077a23b..1b75807 100644
 +      "reports_count": test_reports_count();
 +      "busy_five": test_busy_five();
 +      "apb_reset_status": test_apb_reset_status();
++      "registers": test_registers();
        default: fail({"unknown test ", test});
      endcase
      wait_core(50);
