@@ -112,19 +112,19 @@ reason = "asserted asynchronously through the synchronizers' clear, so every reg
 
 
 # Power on the workload at TT, predicted before the ECO's sign-off from each macro clock pin's enabled
-# cycles in the workload and the views' clock energy (make macro_clock_power GRADE=1200): 47.90 mW in all
-# and 37.08 mW in the nine SRAMs, against 77.43 and 66.45 mW released. The model gives each macro's
-# released figure within 0.001%, and its own terms move the total by +0.09 to -0.13 mW; the bounds are 2%
+# cycles in the workload and the views' clock energy (make macro_clock_power GRADE=1200): 48.24 mW in all
+# and 37.07 mW in the nine SRAMs, against 77.77 and 66.44 mW on the base layout. The model gives each macro's
+# base figure within 0.001%, and its own terms move the total by +0.09 to -0.13 mW; the bounds are 2%
 # each side, the record's tolerance, for what it leaves out (the hold repair and the rerouted wires).
 [[goal]]
 figure = "power_mw"
-min = 46.9
-max = 48.9
+min = 47.28
+max = 49.2
 
 [[goal]]
 figure = "macro_power_mw"
-min = 36.3
-max = 37.8
+min = 36.33
+max = 37.81
 
 # Faults for the ECO's own checks and its hand-off
 [[fault]]

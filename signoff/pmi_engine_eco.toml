@@ -111,19 +111,19 @@ reason = "asserted asynchronously through the synchronizers' clear, so every reg
 
 
 # Power on the workload at TT, predicted before the ECO's sign-off from each macro clock pin's enabled
-# cycles in the workload and the views' clock energy (make macro_clock_power): 44.9 mW in all and 34.8 mW
-# in the nine SRAMs, against 72.56 and 62.31 mW released. The model gives each macro's released figure
+# cycles in the workload and the views' clock energy (make macro_clock_power): 44.95 mW in all and 34.77 mW
+# in the nine SRAMs, against 72.61 and 62.28 mW on the base layout. The model gives each macro's base figure
 # within 0.001%, and its own terms move the total by +0.09 to -0.12 mW; the bounds are 2% each side, the
 # record's tolerance, for what it leaves out (the hold repair and the rerouted wires).
 [[goal]]
 figure = "power_mw"
-min = 44.0
-max = 45.8
+min = 44.05
+max = 45.85
 
 [[goal]]
 figure = "macro_power_mw"
-min = 34.1
-max = 35.5
+min = 34.08
+max = 35.47
 
 # Faults for the ECO's own checks and its hand-off
 [[fault]]
