@@ -43,7 +43,7 @@ def parse_args():
     parser.add_argument("--clusters", type=int, required=True, help="number of spare clusters")
     parser.add_argument("--config", required=True, help="configuration name of the gating layout, e.g. pmi_engine_eco")
     parser.add_argument("--record", default="runs/signoff.csv", help="sign-off record with the measured figures")
-    parser.add_argument("--run", help="sign-off folder of the gating layout, read for figures the record lacks")
+    parser.add_argument("--run", help="sign-off folder of the gating layout, whose figures come before the record's")
     parser.add_argument("--lib", action="append", required=True, help="TT Liberty files, gzipped or not")
     return parser.parse_args()
 
@@ -194,12 +194,14 @@ def measured(record, config, run):
     if not figures:
         fail(f"{record} has no rows of {config}")
     sources = {figure: f"{record}, row {config},{figure}" for figure in figures}
-    if run and "macro_power_mw" not in figures:
+    # The run measured the gating layout as it is now, so its figures come before the record's
+    if run:
         report = Path(run) / "report.json"
         run_figures = json.loads(report.read_text())["figures"]
-        if "macro_power_mw" in run_figures:
-            figures["macro_power_mw"] = float(run_figures["macro_power_mw"])
-            sources["macro_power_mw"] = f"{report}, figures.macro_power_mw"
+        for figure in ("power_mw", "macro_power_mw"):
+            if figure in run_figures:
+                figures[figure] = float(run_figures[figure])
+                sources[figure] = f"{report}, figures.{figure}"
     missing = [figure for figure in ("power_mw", "macro_power_mw") if figure not in figures]
     if missing:
         fail(f"no measured {' or '.join(missing)} of {config} in {record}"

@@ -157,18 +157,18 @@ built = "build/1200/spare/handoff/pmi_engine_shift_fast.sdc"
 committed = "views/1200/pmi_engine_north_pins.txt"
 built = "build/1200/spare/handoff/pmi_engine_north_pins.txt"
 
-# Power on the workload at TT, predicted before the spare layout's sign-off (make spare_power): the gating
-# layout's measured 47.90 mW in all and 37.07 mW in the nine SRAMs, and the 57 clusters' leakage in their tied
-# state from the TT Liberty, 1.1 uW, which the spares add since they never switch. The bounds are 1% each side.
+# Power on the workload at TT, predicted before the spare layout's sign-off (make spare_power GRADE=1200): the
+# gating layout's measured 48.24 mW in all and 37.06 mW in the nine SRAMs, and the 64 clusters' leakage in their
+# tied state from the TT Liberty, 1.3 uW, which the spares add since they never switch. The bounds are 1% each side.
 [[goal]]
 figure = "power_mw"
-min = 47.421
-max = 48.379
+min = 47.763
+max = 48.728
 
 [[goal]]
 figure = "macro_power_mw"
-min = 36.703
-max = 37.445
+min = 36.694
+max = 37.436
 
 # Faults for the spare layout's own checks and its hand-off
 [[fault]]
@@ -187,7 +187,7 @@ needs = ["build/1200/gating/final/pmi_engine.def", "build/1200/spare/final/pmi_e
 
 [[fault]]
 name = "cluster_removed"
-build = "python3 tests/faults/remove_cluster.py build/1200/spare/final/pmi_engine.def 56"
+build = "python3 tests/faults/remove_cluster.py build/1200/spare/final/pmi_engine.def 02"
 command = "python3 scripts/check_spares.py build/1200/spare/final/pmi_engine.def"
 says = "FAIL reach"
 release = true

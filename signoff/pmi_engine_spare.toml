@@ -157,17 +157,17 @@ committed = "views/pmi_engine_north_pins.txt"
 built = "build/spare/handoff/pmi_engine_north_pins.txt"
 
 # Power on the workload at TT, predicted before the spare layout's sign-off (make spare_power): the gating
-# layout's measured 44.90 mW in all and 34.79 mW in the nine SRAMs, and the 57 clusters' leakage in their tied
-# state from the TT Liberty, 1.1 uW, which the spares add since they never switch. The bounds are 1% each side.
+# layout's measured 44.95 mW in all and 34.76 mW in the nine SRAMs, and the 59 clusters' leakage in their tied
+# state from the TT Liberty, 1.2 uW, which the spares add since they never switch. The bounds are 1% each side.
 [[goal]]
 figure = "power_mw"
-min = 44.452
-max = 45.35
+min = 44.503
+max = 45.402
 
 [[goal]]
 figure = "macro_power_mw"
-min = 34.444
-max = 35.14
+min = 34.416
+max = 35.111
 
 # Faults for the spare layout's own checks and its hand-off
 [[fault]]
@@ -186,7 +186,7 @@ needs = ["build/gating/final/pmi_engine.def", "build/spare/final/pmi_engine.def"
 
 [[fault]]
 name = "cluster_removed"
-build = "python3 tests/faults/remove_cluster.py build/spare/final/pmi_engine.def 56"
+build = "python3 tests/faults/remove_cluster.py build/spare/final/pmi_engine.def 02"
 command = "python3 scripts/check_spares.py build/spare/final/pmi_engine.def"
 says = "FAIL reach"
 release = true
