@@ -123,10 +123,10 @@ Resets
 
 Each clock has its own active-low reset, asserted asynchronously and released
 through a two-flop synchronizer in its own domain. Each must be held for at
-least four cycles of its own clock, alone or together. After ``core_rst_n``
-rises, the ingress accepts a beat from the third ``core_clk`` edge on; after
-``apb_rst_n`` rises, the first APB access may start at the third ``apb_clk``
-edge. A core reset alone ends any report in flight. AXI4-Stream cannot abort a
+least four cycles of its own clock, alone or together. ``s_axis_tready`` is
+high at the third ``core_clk`` edge after ``core_rst_n`` rises, whatever
+``hold_in`` was at the first two, and the setup phase of the first APB access
+may be sampled at the third ``apb_clk`` edge after ``apb_rst_n`` rises. A core reset alone ends any report in flight. AXI4-Stream cannot abort a
 transfer, so the stream switch must reset its ports to the engine together
 with ``core_rst_n``. An APB reset alone returns the registers to their reset
 values and leaves a report in flight running. In scan shift (``scan_mode`` at

@@ -60,7 +60,8 @@ sixteenth beat only.
 earlier), while both estimate slots are full, while the engine takes the
 previous beat into its buffer (a beat is written as four words, so the
 ingress takes at most one beat every four cycles), and from the cycle in which
-``core_rst_n`` falls until two cycles after it rises. The source may pause
+``core_rst_n`` falls until two cycles after it rises. It is high at every
+other time. The source may pause
 at any beat; ``s_axis_tvalid`` may rise and fall freely, as AXI4-Stream allows
 (once high it should stay high until the transfer, and the engine does not
 depend on that).
@@ -104,33 +105,48 @@ Address  Name            Access  Reset        Fields
 0x014    ``PARAMS``      RO      0x00000002   [3:0] ``LANES``, MAC lanes built (2)
 =======  ==============  ======  ===========  ===============================================
 
-* ``REPORTS`` counts reports sent since the core reset, ``BUSY`` is high from
-  a report's first accepted beat until its last word is taken. The flags are
-  sticky until the core reset.
+Bits outside the listed fields read as zero, and writes to them have no
+effect.
+
+* ``REPORTS`` counts the reports whose last word has been taken since the core
+  reset. ``BUSY`` is high from a report's first accepted beat until its last
+  word is taken, for any number of reports in flight (the engine holds up to
+  five). The flags are sticky until the core reset. ``FRAMING_ERR`` is set by
+  the edge that takes the bad beat, and ``SB_OVERFLOW`` when the engine has
+  finished the nineteenth subband of a report that goes on, both before the
+  report's first word.
 * ``TURN_MAX`` is the longest solver turnaround (in core cycles) of the last
-  finished report and ``STEPS_MAX`` its largest step count of one solve. A
-  solve of one step has no turnaround, so a report whose solves all stop after
-  one step reads ``TURN_MAX`` as 0.
+  finished report and ``STEPS_MAX`` its largest step count of one solve.
+  ``PERF`` takes a report's figures when its wideband solve ends, before its
+  first word is sent. A solve of one step has no turnaround, so a report whose
+  solves all stop after one step reads ``TURN_MAX`` as 0.
 * A read of an unlisted address, and any write to a read-only or unlisted
   address, completes with ``apb_pslverr`` high and changes nothing. Reads with
   an error return zero.
 * While ``core_rst_n`` is low, and until the APB side has seen it released
   (two ``apb_clk`` edges), a read of ``STATUS`` or ``PERF`` completes at once
-  with ``apb_pslverr`` and zero data. ``ID``, ``CTRL`` and ``THRESH`` work as
-  usual.
+  with ``apb_pslverr`` and zero data. ``ID``, ``CTRL``, ``THRESH`` and
+  ``PARAMS`` work as usual.
 
 Configuration snapshot. The core keeps no configuration between reports. When
 the first vector of a report is in its buffer, the core asks the register side
-for a snapshot and waits for it. The register side copies ``CTRL`` and
+for a snapshot, even while earlier reports are still in the engine, and keeps
+the copy until the report starts. The register side copies ``CTRL`` and
 ``THRESH`` in the ``apb_clk`` cycle in which it sees the request, and holds the
 copy until the core's acknowledge, so a report runs entirely on one setting.
-A write in that same cycle lands after the copy, and so takes effect at the
-next report. A write at any other time during a report also takes effect at
-the next report.
+A write that lands before the copy is in this report, even after the report's
+first beat, and a write in the copy's cycle or later takes effect at the next
+report.
+
+The request rises six ``core_clk`` cycles without stall after the first
+vector's sixteenth beat is taken, and the copy falls by the third ``apb_clk``
+edge after that. The core asks for one snapshot at a time, so when the first
+vectors of two reports are in (after a stall, for example), the later request
+rises only once the earlier handshake has ended.
 
 Status. The core sends ``STATUS`` and ``PERF`` to the register side by a
-four-phase handshake that repeats without pause, so a read returns a copy at
-most about 30 core cycles plus four ``apb_clk`` cycles old. After a report's
+four-phase handshake that repeats without pause, six ``apb_clk`` cycles a
+round, so a read returns a copy at most ten ``apb_clk`` cycles old. After a report's
 last word is taken, software (or a testbench) should wait 20 ``apb_clk``
 cycles before it reads the report's count and performance.
 
@@ -158,10 +174,11 @@ through a two-flop synchronizer in their own domain.
        handshakes and the status copy (``apb_pready`` low from the cycle it
        falls)
 
-No port accepts a transfer while the logic behind it is in reset. After
-``core_rst_n`` rises, the ingress accepts a beat from the third ``core_clk``
-edge on; after ``apb_rst_n`` rises, the first APB access may start at the
-third ``apb_clk`` edge.
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` is high at the third ``core_clk`` edge after ``core_rst_n``
+rises, whatever ``hold_in`` was at the first two. After ``apb_rst_n`` rises,
+the setup phase of the first APB access may be sampled at the third
+``apb_clk`` edge.
 
 A core reset alone ends any report in flight, with no word of it sent
 afterwards. The register side keeps its registers, sees the core's request
@@ -171,8 +188,13 @@ ports to the engine together with ``core_rst_n``.
 
 An APB reset alone returns the registers to their reset values. A report in
 flight keeps the snapshot it took. If the core is waiting for a snapshot, it
-gets one of the reset values once the register side is out of reset. The
-status copy reads zero until the next status handshake completes.
+gets one of the reset values once the register side is out of reset. A reset
+that falls after the register side's copy and before the core has taken it
+leaves the report on that copy or on the reset values (which one is free),
+and always on one whole setting. The register side acknowledges the first
+status request after its reset without a copy, since that request's word may
+be from before the reset, so the status copy reads zero until the second
+status handshake after the reset completes.
 
 Both resets together leave the engine as at power-up.
 
@@ -195,8 +217,9 @@ Ordering where requests meet
 * APB against a running report. Register writes never change a report in
   flight (see the snapshot above). Status reads may see the previous status
   copy; the order of a read against a status update is free.
-* Register write against the snapshot. A write in the cycle of the copy lands
-  after it (next report). The order is otherwise free.
+* Register write against the snapshot. A write that lands before a report's
+  copy is in that report, and a write in the cycle of the copy lands after it
+  (next report). The order is otherwise free.
 * Ingress against the compute side on the estimate buffer. The buffer has two
   slots; the ingress writes one while the engine reads the other, so they
   never meet on one word.
