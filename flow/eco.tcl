@@ -36,6 +36,26 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Port buffers
+# Every input port must meet a buffer before any logic. A setup repair may take out the buffer that
+# placement put at a timed input (core_rst_n, timed through its synchronizer's scan bypass, lost its
+# buffer at 1.2 GHz), so a buffer goes back in beside such a pin.
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set core_box [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set logic [lmap iterm [[$bterm getNet] getITerms] {
+    expr {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+  }]
+  if {![llength $logic]} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax]) / double([$block getDbUnitsPerMicron])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax]) / double([$block getDbUnitsPerMicron])}]
+  puts "port [$bterm getName] meets [llength $logic] pins of logic, a buffer is put in at $x $y"
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_cell -location [list $x $y] \
+    -buffer_name [$bterm getName]_port -net_name [$bterm getName]_port
+}
+
 # Repairs run only where something misses, because a hold repair on a clean design still pads
 # every end that meets hold narrowly.
 repair_design

@@ -1,4 +1,4 @@
-# Sign-off configuration of the PMI engine with macro clock gating, a functional ECO on the released layout
+# Sign-off configuration of the PMI engine with macro clock gating, a functional ECO on the base layout
 include = "signoff/pmi_engine.limits.toml"
 design = "build/gating/design.json"
 
@@ -10,7 +10,7 @@ synth = "build/gating/synth/pmi_engine.v"
 def = "$layout_def"
 gds = "build/gating/final/pmi_engine.gds"
 
-# The released 1.125 GHz layout that the ECO starts from
+# The base 1.125 GHz layout that the ECO starts from
 [frozen]
 start = "build/final/pmi_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -25,7 +25,7 @@ except = [
   "u_est_buf_u_macro_clk*",   # macro clock buffer replaced by u_est_buf_rclk_gate and u_est_buf_wclk_gate
   "u_iter_u_macro_clk*",      # macro clock buffer replaced by u_iter_rclk_gate and u_iter_wclk_gate
 ]
-reason = "the ECO gates the macro clock pins on the released layout and keeps its ports, pins, outline and placement; the nine macro clock buffers are replaced by the eleven gates"
+reason = "the ECO gates the macro clock pins on the base layout and keeps its ports, pins, outline and placement; the nine macro clock buffers are replaced by the eleven gates"
 
 [[mode]]
 name = "func"
@@ -103,10 +103,12 @@ from = ["apb_rst_n"]
 to = ["u_apb_rst_sync.stages"]
 reason = "the APB reset is released through a two-flop synchronizer"
 
+# In this grade's netlist, with scan_mode held at 0, the crossing search takes core_rst_n to no register but
+# its synchronizers (the 1.2 GHz netlist keeps a path through the scan bypass), so only apb_rst_n is listed.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["apb_rst_n", "core_rst_n"]
+from = ["apb_rst_n"]
 reason = "asserted asynchronously through the synchronizers' clear, so every register behind a synchronizer sees the reset fall at once; it is released only by the synchronizer's last stage, in the registers' own clock"
 
 

@@ -93,10 +93,12 @@ from = ["apb_rst_n"]
 to = ["u_apb_rst_sync.stages"]
 reason = "the APB reset is released through a two-flop synchronizer"
 
+# In this grade's netlist, with scan_mode held at 0, the crossing search takes core_rst_n to no register but
+# its synchronizers (the 1.2 GHz netlist keeps a path through the scan bypass), so only apb_rst_n is listed.
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["apb_rst_n", "core_rst_n"]
+from = ["apb_rst_n"]
 reason = "asserted asynchronously through the synchronizers' clear, so every register behind a synchronizer sees the reset fall at once; it is released only by the synchronizer's last stage, in the registers' own clock"
 
 # Hand-off views, rebuilt from the final layout by make handoff_views
