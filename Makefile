@@ -86,7 +86,7 @@ ci:
 	signoff validate signoff/pmi_engine_1200_spare.toml
 
 # Layout from RTL to the final GDS, the hand-off views and the picture, then the whole sign-off.
-# Each grade signs off its released layout, the macro clock gating ECO built on it and the spare cells
+# Each grade signs off its base layout, the macro clock gating ECO built on it and the spare cells
 # placed on that, each with its own configuration and own checks; the hand-off views are the spare layout's.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 # The hand-off's timing sessions (six SDCs, then the Liberty views' 162 arc and 6 pulse-width sessions of one thread each) run
@@ -97,7 +97,7 @@ SIGNOFF_JOBS ?=
 SIGNOFF_JOBS_FLAG = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 HANDOFF_JOBS ?= $(shell nproc)
 signoff: $(DESIGN)
-	@test -z "$(VARIANT)" || { echo "make signoff builds and signs off the released layout and its ECOs: leave VARIANT unset" >&2; exit 1; }
+	@test -z "$(VARIANT)" || { echo "make signoff builds and signs off the base layout and its ECOs: leave VARIANT unset" >&2; exit 1; }
 	$(MAKE) $(FINAL_GDS) image_final
 	$(MAKE) VARIANT=eco gating_synth
 	$(MAKE) VARIANT=eco $(GATE_BUILD)/final/pmi_engine.gds
@@ -134,7 +134,7 @@ own_checks: $(if $(VARIANT),,check_floorplan)
 SIGNOFF_DIR := $(BUILD)/signoff/$(NAME)
 PATH_DIR := $(LAYOUT_BUILD)/paths
 .PHONY: path_report timing_excerpt turnaround
-# The ECO's stall is held to the endpoint list of the released layout, which is written afresh first.
+# The ECO's stall is held to the endpoint list of the base layout, which is written afresh first.
 STALL_REFERENCE_DIR := $(BUILD)/paths
 path_report: $(FLOW_SEQ)
 	$(if $(VARIANT),$(MAKE) --no-print-directory path_report VARIANT=)

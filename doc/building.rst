@@ -31,15 +31,24 @@ none                          ``build/``              ``signoff/pmi_engine.toml`
 ``GRADE=1200 VARIANT=spare``  ``build/1200/spare/``   ``signoff/pmi_engine_1200_spare.toml``  ``views/1200/``
 ============================  ======================  ======================================  ===============
 
-The ECO starts from the grade's released layout and synthesizes the patched
-copy of the RTL at the grade's clock as its equivalence reference. Its gate
+Every layout is of the locked RTL with the register interface fix. The fix
+is a patch in ``eco/`` (``register_interface.patch``) of the RTL and the
+testbench, with the testbench run that it adds listed in
+``eco/register_interface.tests``. ``scripts/patch_copy.sh`` applies it to a
+copy of ``rtl/`` and ``tb/`` in ``build/fixed/`` (``build/1200/fixed/``), and
+the base layout, its design description and the simulation rules read that
+copy. The macro clock gating ECO starts from the base layout and synthesizes,
+as its equivalence reference, a copy in ``build/gating/`` patched with
+``eco/macro_clock_gating.patch`` and then the fix. The fix was made on the
+gating copy, so on the locked RTL one of its hunks lands at an offset, which
+the script allows for the base copy only. Its gate
 cells come from the grade's file in ``flow/`` (``gate_cells_1125.tcl``,
 ``gate_cells_1200.tcl``). The spare stage starts from the ECO's final
 layout, maps its free sites and routed wires (``make VARIANT=spare
 spare_maps``), sites the clusters by a cover of the registers and places them
 with every other cell locked. The spare layout keeps the ECO's synthesized
 netlist as its equivalence reference. The hand-off views of each grade come
-from its spare layout, so the released and ECO layouts have no views of their
+from its spare layout, so the base and ECO layouts have no views of their
 own, and ``make views`` or ``make check_views`` without ``VARIANT=spare``
 stops with a message saying so.
 
@@ -58,7 +67,7 @@ every stamp matched.
 Sign-off
 --------
 
-``make signoff`` builds the grade's released layout, the ECO on it and the
+``make signoff`` builds the grade's base layout, the ECO on it and the
 spare layout on that, with the spare layout's hand-off views. Each layout is then signed off against its own
 configuration and put through the project's own checks (``make
 own_checks``). The target exits 0 only when every sign-off run and every own
@@ -72,10 +81,10 @@ writes a new ``runs/signoff.csv``. ``SIGNOFF_JOBS`` caps the cores of each sign-
 so that a second run beside it fits in memory.
 
 Every layout's own checks are the SLVT share, scan shift simulation on the
-final netlist, the four-state reset check and the path report. The released
+final netlist, the four-state reset check and the path report. The base
 layouts add the floorplan check. The ECO and spare layouts add the gate
 enable cone check, the clock arrival comparison and the macro pin comparison,
-each against the layout they start from (the released layout for the ECO, the
+each against the layout they start from (the base layout for the ECO, the
 ECO's for the spares). The spare layouts, which hand off the views, also run
 the view check, ``make check_handoff`` and the spare check.
 
@@ -118,15 +127,15 @@ Target                          Result
                                 pin plan.
 ``make path_report``            Times the stall, broadcast and bank paths, and fails on any
                                 exception on them. With ``VARIANT=eco`` or ``spare`` it also compares the
-                                stall's endpoints with the released layout's and times each
+                                stall's endpoints with the base layout's and times each
                                 macro clock gate's enable.
 ``make clock_compare``          Compares each clock sink's arrival in the ECO or spare layout
                                 with that of the layout it starts from, at SS and FF, early and
                                 late.
 ``make macro_pin_compare``      Times every signal pin of the nine macros on sign-off's
                                 parasitics, setup at SS and hold at FF in both modes, on the
-                                released layout and the ECO's, and fails where an ECO pin falls
-                                under the released design's worst slack or its own released
+                                base layout and the ECO's, and fails where an ECO pin falls
+                                under the base design's worst slack or its own base
                                 slack, whichever is smaller.
 ``make spare_maps``             With ``VARIANT=spare``, the ECO layout's free sites and routed
                                 wire usage by 5.4 um tile, with two pictures, as the cover
@@ -141,9 +150,11 @@ Target                          Result
 ``make spare_image``            Picture of the spare layout with the clusters marked.
 ``make spare_table``            The integration notes' table of the clusters (``RUN`` names the
                                 run).
-``make macro_clock_power``      The released layout's macro clock power on the workload, and
+``make macro_clock_power``      The base layout's macro clock power on the workload, and
                                 what it would be with the gates in place.
-``make design``                 Writes ``build/1200/design.json`` when ``GRADE=1200`` is set.
+``make design``                 Writes the base layout's design description in
+                                ``build/fixed/`` (``build/1200/fixed/`` when ``GRADE=1200`` is
+                                set), with the patched copy that it names.
 ``make sim TEST=NAME``          One testbench run in the four-state simulator. ``make sim_all``
                                 runs them all.
 ``make xcheck``                 Checks that no control output is unknown after reset.

@@ -63,9 +63,8 @@ last word of each report).
 Before a report starts the bench programs ``CTRL`` and ``THRESH`` from its
 configuration line and reads them back. In back-to-back runs the next report's
 settings are written only after the report before it has taken its snapshot
-(20 ``apb_clk`` cycles after its first vector is taken) and after the report
-before that has finished, because the interface does not say how early a
-queued report asks for its snapshot.
+(20 ``apb_clk`` cycles after its first vector is taken, past the bound that the
+interface gives for the copy) and after the report before that has finished.
 
 Word 0 carries the number of reports finished since the core reset. The bench
 sends some reports more than once, or after a reset, so it sets that field to
@@ -196,6 +195,21 @@ Runs
        during a report, and a core reset alone mid-report followed by a report
        under ``THRESH`` = 5 at rank 1.
      - core reset alone and the configuration
+   * - ``registers``
+     - Four parts, each from both resets and each with its own error count.
+       An APB reset of 20, 200 or 2,000 ns falls 0 to 23 core cycles after a
+       report's first beat (72 placements, the report start moved by a step
+       prime to the status loop), and the eight reads of ``STATUS`` after the
+       release must return zero or the running report's status, never the
+       idle status from before it. A one-vector report queued behind the
+       ``workload`` report, with ``CTRL`` and ``THRESH`` rewritten 2,000 cycles
+       after its first vector is in, must run at rank 2 and ``THRESH`` =
+       0x40. A report under full back-pressure must leave ``REPORTS`` at 0
+       until its last word is taken. Five reports in flight (a last word in
+       the output register, a whole report in the FIFO, one in the beam fit
+       and two in the slots) must keep ``BUSY`` high.
+     - status copy after an APB reset, a queued report's snapshot, ``REPORTS``
+       before the last word, ``BUSY`` with four or five reports in flight
 
 The solver turnaround case of the first review is covered by the
 ``TURN_MAX`` check after every report of every run, and the AXI4-Stream cases
@@ -273,6 +287,19 @@ Run                  Result    Report cycles                       CPU s
 Sign-off's bench check passes 15 of 15 items, and the runs take 17.5 s of
 simulation together. ``TURN_MAX`` is 81 in every report that has a multi-step
 solve.
+
+On the RTL with the register interface fix every run passes, and sign-off's
+bench check of the base configuration passes 16 of 16 items with the
+``registers`` run added (77 reports, 10.7 s of CPU). The words are the same in
+every run. A report queued behind another now starts as soon as the engine is
+free instead of after its snapshot handshake, so the report cycles of queued
+reports change: ``threshold`` 21,702 and 58,405, ``directed`` 53,566, 78,729
+and 16,897, and ``flow`` 38,506, 41,086 and 54,512. Every other figure of the
+table stands. On the design without the fix, with the same testbench, sign-off's
+simulator finds 22, 6, 2 and 12 errors in the four parts of ``registers``
+(``apb_reset_status``, ``queued_snapshot``, ``reports_count`` and
+``busy_five``), the APB reset sweep finding the old copy in 11 of its 72
+placements, and the four-state simulator finds the same at 889 and 833 ps.
 
 The first version of this plan listed ``resets`` and ``apb`` as failing,
 because ``PARAMS`` read 0x00000002 against a documented reset value of
@@ -430,7 +457,23 @@ Not checked
   Verilator has no unknown values. It starts from unknown, not from random or
   all-ones states, which are left to sign-off's gate-level runs.
 * The six mutants above that no input can reach.
-* An APB reset in each cycle of a handshake (only the core reset is swept).
+* An APB reset in each cycle of the snapshot handshake. The ``registers``
+  run places an APB reset at 72 points of the status handshake, not at each
+  of its cycles, and which phases it meets depends on the cycles before it:
+  run first after power-up it finds the old copy in 11 placements on the RTL
+  without the register interface fix, at both clocks.
+* A stale ``PERF`` after an APB reset, since a running report does not
+  change ``PERF``.
+* A write that misses a queued report reaching the report after it. The
+  ``registers`` run checks the queued report, and no case file holds a report
+  at rank 1 with ``THRESH`` = 0xFFFFF. The long report in front of it is the
+  ``workload`` report (three subbands of four vectors), since no case holds
+  three subbands of two vectors at rank 2 and ``THRESH`` = 0x40.
+* That the second of five reports in flight holds its last word back in the
+  beam fit. The ports do not show it, so the run waits 25,000 cycles and
+  checks the state at the ports (80 beats taken, two words taken, a last
+  word offered).
+* Four lanes, since the RTL is built with two.
 * Scan shift, which has its own simulation.
 
 Scan shift

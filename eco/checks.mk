@@ -17,7 +17,7 @@ clock_arrivals: $(FLOW_SEQ)
 	  grep '^clock arrivals' $(CLOCK_DIR)/arrivals_$$tag.log; \
 	done
 
-# The layout that an ECO starts from against the ECO layout: the released layout against the gating
+# The layout that an ECO starts from against the ECO layout: the base layout against the gating
 # layout, or the gating layout against the spare layout. Both dumps are made afresh, so that neither can be stale.
 # CLOCK_ECO_VARS and CLOCK_ECO_DIR name another layout in place of the ECO's.
 BASE_VARIANT = $(if $(filter spare,$(VARIANT)),eco)

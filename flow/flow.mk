@@ -190,8 +190,8 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha
 	cp $(ECO_DIR)/pmi_engine.def $(ECO_DIR)/pmi_engine.v $(ECO_DIR)/pmi_engine_*.sdc $(ECO_DIR)/pmi_engine_*.spef $(FROZEN_DIR)/
 	cp $(ECO_DIR)/pmi_engine.odb $(FROZEN_DIR)/pmi_engine.odb
 
-# Macro clock gating on the grade's released layout (VARIANT=eco): the gates in place of the macros' clock buffers,
-# then the hold repair of both modes as in the released ECO, on the gated layout
+# Macro clock gating on the grade's base layout (VARIANT=eco): the gates in place of the macros' clock buffers,
+# then the hold repair of both modes as in the base layout's ECO stage, on the gated layout
 .PHONY: gating
 gating: $(GATING_DB)
 GATE_CELLS := flow/gate_cells_$(GRADE).tcl
@@ -429,7 +429,7 @@ $(HANDOFF_DIR)/pmi_engine.lef: $(HANDOFF_WORK)/views.sha
 	@grep '^clock pin slew' $(HANDOFF_WORK)/clocks_typ.log
 
 # Committed copies of the views, and their check against the pin plan and the netlist's ports
-# Each grade hands off its spare layout's views; the released and gating layouts have none of their own
+# Each grade hands off its spare layout's views; the base and gating layouts have none of their own
 VIEWS_DIR ?= $(if $(filter spare,$(VARIANT)),$(if $(filter 1125,$(GRADE)),views,views/$(GRADE)))
 
 views: handoff_views

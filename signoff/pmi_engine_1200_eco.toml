@@ -1,4 +1,4 @@
-# Sign-off configuration of the 1.2 GHz grade with macro clock gating, a functional ECO on its released layout
+# Sign-off configuration of the 1.2 GHz grade with macro clock gating, a functional ECO on its base layout
 include = "signoff/pmi_engine_1200.limits.toml"
 design = "build/1200/gating/design.json"
 
@@ -10,7 +10,7 @@ synth = "build/1200/gating/synth/pmi_engine.v"
 def = "$layout_def"
 gds = "build/1200/gating/final/pmi_engine.gds"
 
-# The released 1.2 GHz layout that the ECO starts from
+# The base 1.2 GHz layout that the ECO starts from
 [frozen]
 start = "build/1200/final/pmi_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
@@ -25,7 +25,7 @@ except = [
   "u_est_buf_u_macro_clk*",   # macro clock buffer replaced by u_est_buf_rclk_gate and u_est_buf_wclk_gate
   "u_iter_u_macro_clk*",      # macro clock buffer replaced by u_iter_rclk_gate and u_iter_wclk_gate
 ]
-reason = "the ECO gates the macro clock pins on the released layout and keeps its ports, pins, outline and placement; the nine macro clock buffers are replaced by the eleven gates"
+reason = "the ECO gates the macro clock pins on the base layout and keeps its ports, pins, outline and placement; the nine macro clock buffers are replaced by the eleven gates"
 
 [[mode]]
 name = "func"
