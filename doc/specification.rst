@@ -695,30 +695,37 @@ outside every macro, halo and pin channel, has at least 400 free sites once the
 fill is out, and is not full: its busiest routing layer uses less than 60% of
 its tracks (the 99th percentile of the tiles of both gating layouts). A greedy
 cover then picks tile centres until every register is reached. The cells are
-placed at the free sites nearest their tile's centre, which kept every cluster
-within 6 um of it, so the cover uses a radius of 25 - 6 = 19 um and the stage
-stops if a cluster spreads wider. Registers that no usable tile reaches may take
-a cluster in the soft pin channel they lie in, where that channel is not full.
-At 1.125 GHz this puts cluster 40 between ``u_eig0`` and ``u_eig1``, whose
-channel holds four registers and uses at most 24% of any layer's tracks.
+placed at the free sites nearest their tile's centre. A cluster at the core's
+south edge, which cannot grow below the first row, spread 6.05 um, so the
+stage allows 6.5 um, the cover uses a radius of 25 - 6.5 = 18.5 um, and the
+stage stops if a cluster spreads wider. Registers that no usable tile reaches
+may take a cluster in the soft pin channel they lie in, where that channel is
+not full. At 1.125 GHz this puts cluster 41 between ``u_eig1`` and ``u_eig2``.
+
+No spare cell comes within 1.5 um of a pin or a wire of the output nets of
+the three stall flops (``u_stall.hold_q``, ``u_egress.need`` and
+``u_cov_seq.in_need``), and no cluster is sited there. A tie net routed on the
+track beside ``hold_q``'s output once added 0.13 fF to it and took 1.1 ps from
+the stall.
 
 ==============================  ==============  ==============
 Figure                          1.125 GHz       1.2 GHz
 ==============================  ==============  ==============
-Clusters                        57              57
+Clusters                        59              64
 Of them in a pin channel        1               0
-Cells added                     798             798
-Cell area added                 119.7 um2       119.7 um2
-Utilization of the core added   0.37 points     0.37 points
-Farthest cluster cell           21.2 um         21.4 um
+Cells added                     826             896
+Cell area added                 123.9 um2       134.4 um2
+Utilization of the core added   0.38 points     0.41 points
+Farthest cluster cell           21.1 um         20.6 um
 ==============================  ==============  ==============
 
 The control areas come out of the cover with clusters of their own. At
-1.125 GHz cluster 41 is nearest to 114 of the 177 registers of ``u_regs``,
-cluster 43 to half of ``u_ctrl``, cluster 53 to most of the ingress control,
-cluster 56 to 259 of the 334 egress registers and cluster 52 to ``u_stall``.
-``u_cov_seq`` is spread over the south half and shares 14 clusters with the
-lanes. At 1.2 GHz clusters 42, 43, 55, 56 and 54 play the same parts.
+1.125 GHz cluster 43 is nearest to 100 of the 178 registers of ``u_regs``,
+cluster 44 to 92 of the 153 of ``u_ctrl``, clusters 50, 51 and 55 to most of
+the ingress control, cluster 58 to 212 of the 334 egress registers and
+cluster 52 to ``u_stall``. ``u_cov_seq`` is spread over the south half and
+shares 15 clusters with the lanes. At 1.2 GHz clusters 49, 49, 60 and 61, 63
+and 57 play the same parts.
 
 A spare flop that a fix uses must freeze under the stall like its neighbours
 and stay in their clock domain. It takes the clock of the registers whose
@@ -727,10 +734,10 @@ fed by a ``core_clk`` net that no functional or macro gate has gated, with an
 enable that holds the stall low. It never takes a macro gate's clock, and
 never a leaf only because it is near, since the west side holds ``apb_clk``
 and ``core_clk`` registers side by side. The integration notes list each
-cluster's nearest gated and ungated ``core_clk`` nets. Note that 180
+cluster's nearest gated and ungated ``core_clk`` nets. Note that 202
 registers (the register block's core side, parts of the ingress and the
-controller, the RAM wrappers' address registers, the reset synchronizers and
-``u_stall`` itself) hang on ungated leaves and hold their state through their
+controller with its status counts, the RAM wrappers' address registers, the
+reset synchronizers and ``u_stall`` itself) hang on ungated leaves and hold their state through their
 own enables, so a fix joining one of them takes that leaf and copies its
 enable.
 
@@ -739,8 +746,8 @@ the tie nets and whatever wires the new cells block, and fills again. Its
 sign-off configuration holds the ports, netlist, clock tree, pins, pin order,
 outline and placement to the gating layout, with the spares excepted by name
 (``spare_*``), and the equivalence reference stays the gating layout's
-synthesized netlist, since the spares drive nothing. The spares leak 1.1 uW in
-their tied state at TT.
+synthesized netlist, since the spares drive nothing. The spares leak 1.2 uW
+(1.3 uW at 1.2 GHz) in their tied state at TT.
 
 RTL freeze
 ----------

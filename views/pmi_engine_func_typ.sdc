@@ -45,8 +45,8 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 # Budgets count from the clock arrival at one register of each clock, the one nearest the mean
 # arrival of the clock's registers at TT on the routed layout.
 set_propagated_clock [all_clocks]
-set core_reference [get_pins {u_solver.aux_im[2][1][5]$_DFF_P_/CLK}]
-set apb_reference [get_pins {u_regs.status_copy[2]$_DFFE_PP_/CLK}]
+set core_reference [get_pins {u_cov_seq.bank_wdata[61]$_DFFE_PP_/CLK}]
+set apb_reference [get_pins {u_core_rst_apb_sync.stages[0]$_DFF_PN0_/CLK}]
 
 # Stream ingress
 set_input_delay -clock core_clk -reference_pin $core_reference -max $ingress_budget [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]

@@ -36,7 +36,7 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 # Budgets count from the clock arrival at one register of each clock, the one nearest the mean
 # arrival of the clock's registers at FF on the routed layout.
 set_propagated_clock [all_clocks]
-set core_reference [get_pins {u_solver.g_pair[2].stored_z_im[1][11]$_DFF_P_/CLK}]
+set core_reference [get_pins {u_beam_fit.scaled[19]$_DFF_P_/CLK}]
 set apb_reference [get_pins {u_regs.status_copy[15]$_DFFE_PP_/CLK}]
 set port_budget [expr {0.3 * $shift_period}]
 

@@ -36,8 +36,8 @@ set_timing_derate -late 1.10 -cell_delay $macro_cells
 # Budgets count from the clock arrival at one register of each clock, the one nearest the mean
 # arrival of the clock's registers at TT on the routed layout.
 set_propagated_clock [all_clocks]
-set core_reference [get_pins {u_beam_fit.u_product.low1[21]$_DFF_P_/CLK}]
-set apb_reference [get_pins {u_regs.shadow_thresh[8]$_DFFE_PP_/CLK}]
+set core_reference [get_pins {u_solver.u_rsqrt.u_newton.p[23]$_DFF_P_/CLK}]
+set apb_reference [get_pins {u_regs.perf_copy[7]$_DFFE_PP_/CLK}]
 set port_budget [expr {0.3 * $shift_period}]
 
 # Ports of core_clk, 30% of the shift period
