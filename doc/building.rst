@@ -179,8 +179,12 @@ VARIANT=spare handoff`` does the same for the 1.2 GHz grade, with its views in
 Scripts
 -------
 
-Two scripts are run by hand. ``scripts/port_hold_slack.py`` lists the hold
+Three scripts are run by hand. ``scripts/port_hold_slack.py`` lists the hold
 buffers on the stream inputs with their hold slack at sign-off.
+``scripts/clock_means.tcl`` prints each clock's mean arrival at the registers
+and the worst register clock pin slew at one corner (``LAYOUT_CORNERS``), on
+a final database (``IN_DB``) with the hand-off parasitics (``SPEF``), in the
+layout tool with the flow's settings, as the integration notes give them.
 ``scripts/drc_windows.py``, run with ``$PYTHON_EXE``, counts the distinct DRC
 windows that a set of sign-off runs has checked. With ``--change`` it also
 reports whether the windows that the ECO changed are all among them.

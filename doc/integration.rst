@@ -4,16 +4,20 @@ Integration notes
 These notes are for the chip integrator. ``pmi_engine`` is one flat ASAP7 block
 that sits against the CSI stream switch on its north edge. What the pins do is
 specified in the PMI engine interface specification. This page gives what the
-integrator needs to place, clock, power, test and time the block, with figures
-from the layout of run 019, which the flow rebuilds from a clean checkout.
+integrator needs to place, clock, power, test and time the block. The flow
+rebuilds every layout from a clean checkout.
 
 From release 1.6 both grades are handed over with macro clock gating (the
 specification's section Macro clock gating), a functional ECO on each grade's
-released layout that keeps its outline, pins, ports and every placed cell but
-the nine macro clock buffers. The figures that the ECO changes (clock
-arrivals and power) come from run 027 at 1.125 GHz and run 030 at 1.2 GHz.
-Release 1.7 places spare cells on those layouts (see Spare cells below), and
-the views in ``views/`` and ``views/1200/`` are the spare layouts' (run 035).
+base layout that keeps its outline, pins, ports and every placed cell but
+the nine macro clock buffers. Release 1.7 mends four faults at the register
+interface, so each grade's base layout is laid out again from the locked RTL
+with that fix, the same ECO is made on it, and spare cells are placed on the
+result (see Spare cells below). The hand-off layouts, their power and drop,
+the spare clusters and the views in ``views/`` and ``views/1200/`` are those
+of run 037. The figures of the clock tree, the port registers and
+``hold_in`` below were measured on the layouts of release 1.6 (runs 019,
+023, 027 and 030) and were not measured again on run 037's.
 
 The block comes in two speed grades, 1.125 GHz and 1.2 GHz (``core_clk`` at
 889 and 833 ps), built from the same RTL on the same outline, pins, macros and
@@ -65,26 +69,29 @@ to that mean, not to the clock pin. The means are:
 =========================  ==============================  ==============================  ==============================
 Clock, grade (run)         SS                              TT                              FF
 =========================  ==============================  ==============================  ==============================
-``core_clk``, 1.125 (027)  248.4 ps                        181.2 ps                        142.9 ps
-``core_clk``, 1.2 (023)    248.2 ps                        181.4 ps                        143.2 ps
-``apb_clk``, 1.125 (027)   75.8 ps                         55.6 ps                         43.8 ps
-``apb_clk``, 1.2 (023)     81.4 ps                         60.4 ps                         47.9 ps
+``core_clk``, 1.125 (037)  237.5 ps                        174.1 ps                        138.9 ps
+``core_clk``, 1.2 (037)    249.3 ps                        182.3 ps                        144.8 ps
+``apb_clk``, 1.125 (037)   78.3 ps                         58.0 ps                         46.1 ps
+``apb_clk``, 1.2 (037)     76.4 ps                         56.1 ps                         44.3 ps
 =========================  ==============================  ==============================  ==============================
 
-The core clock tree has 45.8 ps of skew (40.9 ps at 1.2 GHz), and its port
-registers arrive within 23.5 ps of the mean (21.8 ps). The worst slew at a
-register clock pin is 45.2 ps at TT (40.1 ps). The SRAMs are clocked from one
+The worst slew at a register clock pin is 46.9 ps at TT (37.2 ps at
+1.2 GHz), against the flow's 60 ps (run 037). On the layouts of release 1.6
+the core clock tree had 45.8 ps of skew (40.9 ps) and the port registers
+arrived within 23.5 ps of the mean (21.8 ps); these two were not measured
+again on run 037's layouts. The SRAMs are clocked from one
 level below the root buffer, through twins of that level's drivers, 20 to
 45 ps (SS) ahead of the registers that write them, which covers most of their
 input hold. Each macro clock pin then has a clock gate of its own where the
-macro's buffer stood, and every macro clock pin arrives within 8.5 ps of the
-release 1.4 layout at SS and FF, early and late (``make clock_compare``). At
-1.125 GHz six of them move by more than the 5 ps aimed at, the south banks'
-early arrival at SS by up to 7.0 ps and the eigenvector RAMs' late arrival at
-FF by up to 8.5 ps (run 027). At 1.2 GHz two do, ``u_eig1`` by up to 6.5 ps
-and ``u_eig2`` by 8.4 ps, both late at FF (run 030). Every macro pin keeps
-its setup at SS and hold at FF to the released grade's worst slack or its own
-released slack (``make macro_pin_compare``).
+macro's buffer stood. On the layouts of release 1.6 every macro clock pin
+arrived within 8.5 ps of the release 1.4 layout at SS and FF, early and late
+(``make clock_compare``), and that comparison has not been run on run 037's
+layouts. There, at 1.125 GHz six of them moved by more than the 5 ps aimed
+at, the south banks' early arrival at SS by up to 7.0 ps and the eigenvector
+RAMs' late arrival at FF by up to 8.5 ps (run 027), and at 1.2 GHz two did,
+``u_eig1`` by up to 6.5 ps and ``u_eig2`` by 8.4 ps, both late at FF (run
+030), while every macro pin kept its setup at SS and hold at FF to the base
+grade's worst slack or its own base slack (``make macro_pin_compare``).
 
 ===============================  ================  ================  ===============  ==========
 Ports                            Input             Output            Clock            Load
@@ -170,15 +177,17 @@ On the sustained workload at TT, with macro clock gating:
 =========  ==============  ===============  ==================  ======================
 Grade      Power           Of it in SRAMs   Without the gates   Static drop, VDD, VSS
 =========  ==============  ===============  ==================  ======================
-1.125 GHz  44.9 mW         34.8 mW          72.6 mW (run 019)   0.44%, 0.42% (run 027)
-1.2 GHz    47.9 mW         37.1 mW          77.4 mW (run 023)   0.53%, 0.62% (run 030)
+1.125 GHz  44.95 mW        34.76 mW         72.61 mW            0.62%, 0.57%
+1.2 GHz    48.24 mW        37.06 mW         77.77 mW            not yet measured
 =========  ==============  ===============  ==================  ======================
 
-Each figure with the gates was predicted before its ECO's sign-off from each
-macro clock pin's enabled cycles in the workload (44.9 and 47.9 mW), and the
-SRAM estimates scale with the clock. The spare cells add 1.1 uW of leakage at
-either grade and nothing else, and the spare layouts measure 44.90 and
-47.90 mW, with the same drop (run 035). The drop is that of the block fed over
+The figures are those of run 037: the 1.125 GHz spare layout, each grade's
+gating layout and base layout (without the gates) as sign-off's power check
+measured them. The 1.2 GHz spare layout's run had not finished. Each figure
+with the gates was predicted before its ECO's sign-off from each macro clock
+pin's enabled cycles in the workload (44.95 and 48.24 mW), and the SRAM
+estimates scale with the clock. The spare cells add 1.2 and 1.3 uW of
+leakage and nothing else. The drop is that of the block fed over
 all its M7 pins, against a limit of 2% per rail. The drop through the modem's
 M8 and M9 comes on top, so the chip's budget for the block's rails is this
 share plus the grid's.
@@ -193,8 +202,8 @@ must be taken from the memory provider's views.
 Spare cells
 -----------
 
-From release 1.7 both grades' hand-off layouts carry 57 clusters of spare
-cells (the specification's section Spare cells), placed on the macro clock
+From release 1.7 the hand-off layouts carry 59 clusters of spare cells at
+1.125 GHz and 64 at 1.2 GHz (the specification's section Spare cells), placed on the macro clock
 gating layout with every other cell locked. Every register lies within
 25 um of every cell of its nearest cluster. A spare's inputs are all on its
 cluster's tie net ``spare_NN_low0`` and its outputs are open, so the spares
@@ -419,10 +428,10 @@ pulse on the view's top with the netlist's, at the same bound. In run 024
 none of the 16,986 port figures of either grade is more than 1 ps apart, and
 the 48 pulse-width figures lie within 0.51 ps. 2,508 port figures of the
 1.125 GHz grade are optimistic by up to 0.54 ps and 4,307 of the 1.2 GHz
-grade's by up to 0.14 ps. In run 035 the views of the spare layouts
-had 0 of 16,986 port figures more than 1 ps apart at either grade, 2,437
-(1.125 GHz) and 4,314 (1.2 GHz) optimistic by up to 0.16 and 0.14 ps, and
-their pulse-width figures lay within 0.52 and 0.35 ps.
+grade's by up to 0.14 ps. In run 037 the 1.125 GHz views of the spare
+layout have 0 of 16,986 port figures more than 1 ps apart, 6,809 optimistic
+by up to 0.20 ps, and pulse-width figures within 0.32 ps. The same check of
+the 1.2 GHz views waits for that grade's sign-off run.
 
 The pulse-width figures lie 2.6 ps from sign-off's, because sign-off keeps the
 SDC's driving cell (BUFx4_ASAP7_75t_L) on the clock ports, while the views and

@@ -4,39 +4,52 @@ Release notes
 1.7
 ---
 
-Not released yet. Release 1.7 adds spare cell clusters to both grades'
-hand-off layouts, each grade's macro clock gating layout of release 1.6
-(commit 443f9fd), as a placement ECO, so that a logic fix found once the
-base layers are made can be done in metal alone. The function, the clock
-tree and every placed cell stay as they were, and every target and limit is
-unchanged. Both spare layouts are built and signed off in development runs
-(run 035), with their DRC change windows in run 036. The release runs, one
-for each grade from a fresh clone, have not been made, and the stall's loss
-of 1.16 ps at 1.125 GHz (``spare_stall_coupling``) is to be fixed first.
+Not released yet. Release 1.7 mends four faults at the register interface and
+adds spare cell clusters to both grades' hand-off layouts, so that a logic fix
+found once the base layers are made can be done in metal alone. The fix is a
+patch of the locked RTL and testbench in ``eco/``, applied after the macro
+clock gating patch, so every layout is new: each grade's base layout is laid
+out from the locked RTL with the fix, the macro clock gating ECO of release
+1.6 is made on it by the same stage, and the spare clusters are placed on
+that. Every target and limit is unchanged. All six layouts are built in
+run 037, and the 1.125 GHz spare layout, which is handed off, passed its
+development sign-off run there. The other five layouts' sign-off runs had not
+finished when this was written, and the release runs, one for each grade
+from a fresh clone, have not been made.
 
 =============================  =======================================  ======================  ===============  ===========
 Layout                         Sign-off configuration                   Build folder            Development run  Release run
 =============================  =======================================  ======================  ===============  ===========
-1.125 GHz, released            ``signoff/pmi_engine.toml``              ``build/``              run 019          not made
-1.125 GHz, macro gating        ``signoff/pmi_engine_eco.toml``          ``build/gating/``       run 027          not made
-1.125 GHz, spare cells         ``signoff/pmi_engine_spare.toml``        ``build/spare/``        run 035          not made
-1.2 GHz, released              ``signoff/pmi_engine_1200.toml``         ``build/1200/``         run 023          not made
-1.2 GHz, macro gating          ``signoff/pmi_engine_1200_eco.toml``     ``build/1200/gating/``  run 030          not made
-1.2 GHz, spare cells           ``signoff/pmi_engine_1200_spare.toml``   ``build/1200/spare/``   run 035          not made
+1.125 GHz, base                ``signoff/pmi_engine.toml``              ``build/``              run 037          not made
+1.125 GHz, macro gating        ``signoff/pmi_engine_eco.toml``          ``build/gating/``       run 037          not made
+1.125 GHz, spare cells         ``signoff/pmi_engine_spare.toml``        ``build/spare/``        run 037          not made
+1.2 GHz, base                  ``signoff/pmi_engine_1200.toml``         ``build/1200/``         run 037          not made
+1.2 GHz, macro gating          ``signoff/pmi_engine_1200_eco.toml``     ``build/1200/gating/``  run 037          not made
+1.2 GHz, spare cells           ``signoff/pmi_engine_1200_spare.toml``   ``build/1200/spare/``   run 037          not made
 =============================  =======================================  ======================  ===============  ===========
 
+* Register interface (``eco/register_interface.patch``). A report asks for
+  its configuration snapshot as soon as its first vector is in, even while an
+  earlier report computes, and keeps it until it starts, so a write made
+  while it waits goes to the next report. ``REPORTS`` counts reports whose
+  last word has been taken. ``BUSY`` stays high with up to five reports in
+  flight. After an APB reset the register side acknowledges the first status
+  request without a copy, so the copy never holds a word from before the
+  reset. The testbench run ``registers`` checks all four, and fails on the
+  design without the fix. A report queued behind another now starts without
+  waiting for a snapshot handshake, so its words come out earlier, and the
+  words themselves are unchanged in every run.
 * ``VARIANT=spare`` builds the spare layout of either grade in
-  ``build/spare/`` or ``build/1200/spare/`` from the gating layout, whose
-  final DEFs ``make`` still rebuilds byte for byte (MD5 beginning d4bfd495
-  and 1c1bd77d).
+  ``build/spare/`` or ``build/1200/spare/`` from the gating layout.
 * The stage (``flow/spare.tcl``) maps the gating layout's free sites and
-  routed wires, sites 57 clusters of 14 cells at each grade by a cover of the
-  registers, places them at free sites with every other cell locked, ties
-  every input low and routes the tie nets. Every register lies within 21.2
-  and 21.4 um of every cell of its nearest cluster (limit 25 um), and the
-  frozen check finds 798 cells added and none removed or moved.
+  routed wires, sites the clusters of 14 cells by a cover of the registers,
+  places them at free sites with every other cell locked, ties every input low
+  and routes the tie nets. It keeps every spare cell 1.5 um from the stall
+  flops' output nets. It makes 59 clusters at 1.125 GHz and 64 at 1.2 GHz,
+  every register lies within 21.1 and 20.6 um of every cell of its nearest
+  cluster (limit 25 um), and the frozen check finds only spare cells added.
 * ``make spare_check`` is a new own check of the clusters' reach, ties and
-  open outputs. The scan check counts the 114 spare flops apart by name, the
+  open outputs. The scan check counts the spare flops apart by name, the
   clock arrival comparison holds them to no clock, and the clock arrival and
   macro pin comparisons of a spare layout are made against its gating layout.
 * Both grades' views are rebuilt from the spare layouts with the same LEF

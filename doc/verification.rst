@@ -402,6 +402,22 @@ words 3 to 5 of that report, and sign-off's run fails in ``directed``::
 The other six can change no output for any input that the ports can give, so
 no test can catch them. The reasons follow.
 
+The RTL with the macro clock gating patch and the register interface fix has
+other text, so sign-off draws other mutants on it. In the spare layout's
+run of run 037 the benches catch 26 of 30 (one proved equivalent and
+replaced) and 18 of 20 in control logic. The survivors are mutants 2, 16, 91
+and those numbered 30 and 95 there (29 and 94 above), which are the changes
+above, and one in the new code:
+
+* Mutant 4 of that draw (``pmi_ctrl.sv:164``). Bit 0 of the state is stuck at 1
+  in the compare that selects the queue head for ``rank2`` and ``thresh``, so
+  the compare also holds in ``IDLE``, and the mutant may load them there from
+  the queue head or from a setting just acknowledged. Nothing reads them
+  between reports, since the report before has left its beam fit when the
+  controller returns to ``IDLE``. The queue's own logic is not mutated, so
+  the setting is pushed or stays at the head, and ``SNAP`` loads the same
+  value again before the report starts. No word changes.
+
 * Mutant 2. ``mag_im`` is ``|Im z|`` for ``z = w_i conj(w*)`` in the slot that
   sets the phase index, the only slot whose ``near_imag`` is used. The eight
   coefficients of a layer are projections of one eigenvector, of norm 2048

@@ -424,3 +424,25 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 0
      - 0
      - n/a
+   * - 037_register_interface_fix, 1.125 GHz
+     - 36d2a14, 09452b4
+     - base, gating and spare layouts of the locked RTL with the register
+       interface fix; the spare layout SIGNOFF PASS in development and its
+       own checks passed but the comparisons with the gating layout; the
+       base and gating runs not finished
+     - +39.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 18,053 (55.6%)
+   * - 037_register_interface_fix, 1.2 GHz
+     - 36d2a14, 09452b4
+     - the same layouts, the base with a port buffer put back on
+       ``core_rst_n``; sign-off runs not finished
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a

@@ -1,38 +1,38 @@
 name,figure,value
 pmi_engine,bench_lanes,2
 pmi_engine,bench_report_cycles,56984
-pmi_engine,cell_area_um2,9645.59
+pmi_engine,cell_area_um2,9684.2
 pmi_engine,core_area_um2,32471.3
 pmi_engine,die_area_um2,33257.7
 pmi_engine,die_aspect,1.19838
-pmi_engine,excepted_endpoints,1698
+pmi_engine,excepted_endpoints,522
 pmi_engine,exceptions,15
-pmi_engine,hold_slack_ns,0.007442
+pmi_engine,hold_slack_ns,0.007814
 pmi_engine,max_delays_ns,15.889
 pmi_engine,period_ns,0.889
-pmi_engine,power_mw,72.5618
+pmi_engine,power_mw,72.613
 pmi_engine,report_throughput,113968
-pmi_engine,setup_slack_ns,0.032124
-pmi_engine,synth_cells,55399
-pmi_engine,timed_endpoints,47148
-pmi_engine,wire_length_um,480527
+pmi_engine,setup_slack_ns,0.0396
+pmi_engine,synth_cells,55863
+pmi_engine,timed_endpoints,47416
+pmi_engine,wire_length_um,459403
 pmi_engine_1200,bench_lanes,2
 pmi_engine_1200,bench_report_cycles,56983
-pmi_engine_1200,cell_area_um2,9715.76
+pmi_engine_1200,cell_area_um2,9791.49
 pmi_engine_1200,core_area_um2,32471.3
 pmi_engine_1200,die_area_um2,33257.7
 pmi_engine_1200,die_aspect,1.19838
-pmi_engine_1200,excepted_endpoints,1698
+pmi_engine_1200,excepted_endpoints,1832
 pmi_engine_1200,exceptions,15
-pmi_engine_1200,hold_slack_ns,0.0091
+pmi_engine_1200,hold_slack_ns,0.008622
 pmi_engine_1200,max_delays_ns,15.833
 pmi_engine_1200,period_ns,0.833
-pmi_engine_1200,power_mw,77.4304
+pmi_engine_1200,power_mw,77.7721
 pmi_engine_1200,report_throughput,113966
-pmi_engine_1200,setup_slack_ns,0.032489
-pmi_engine_1200,synth_cells,56058
-pmi_engine_1200,timed_endpoints,47148
-pmi_engine_1200,wire_length_um,487014
+pmi_engine_1200,setup_slack_ns,0.039352
+pmi_engine_1200,synth_cells,56167
+pmi_engine_1200,timed_endpoints,47416
+pmi_engine_1200,wire_length_um,485494
 pmi_engine_1200_eco,bench_lanes,2
 pmi_engine_1200_eco,bench_report_cycles,56983
 pmi_engine_1200_eco,cell_area_um2,9720.46
@@ -86,18 +86,18 @@ pmi_engine_eco,timed_endpoints,47170
 pmi_engine_eco,wire_length_um,481091
 pmi_engine_spare,bench_lanes,2
 pmi_engine_spare,bench_report_cycles,56984
-pmi_engine_spare,cell_area_um2,9770.13
+pmi_engine_spare,cell_area_um2,9813.48
 pmi_engine_spare,core_area_um2,32471.3
 pmi_engine_spare,die_area_um2,33257.7
 pmi_engine_spare,die_aspect,1.19838
-pmi_engine_spare,excepted_endpoints,1698
+pmi_engine_spare,excepted_endpoints,522
 pmi_engine_spare,exceptions,15
-pmi_engine_spare,hold_slack_ns,0.007414
+pmi_engine_spare,hold_slack_ns,0.00755
 pmi_engine_spare,max_delays_ns,15.889
 pmi_engine_spare,period_ns,0.889
-pmi_engine_spare,power_mw,44.9018
+pmi_engine_spare,power_mw,44.9528
 pmi_engine_spare,report_throughput,113968
-pmi_engine_spare,setup_slack_ns,0.032093
-pmi_engine_spare,synth_cells,56521
-pmi_engine_spare,timed_endpoints,47170
-pmi_engine_spare,wire_length_um,481667
+pmi_engine_spare,setup_slack_ns,0.039591
+pmi_engine_spare,synth_cells,55964
+pmi_engine_spare,timed_endpoints,47438
+pmi_engine_spare,wire_length_um,460693
