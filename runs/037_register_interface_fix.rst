@@ -162,9 +162,19 @@ Its figures: setup +39.6 ps at SS, hold +7.6 ps at FF, scan shift setup
 +3.61 ns, power 44.95 mW (goals 44.503 to 45.402), 34.76 mW in the SRAMs,
 drop 0.62% on VDD and 0.57% on VSS, 826 cells added and none moved, 226 nets
 rerouted, coverage 99.2% of lines and 98.6% of branches, mutants 87% and 90%.
-The base and gating runs of the 1.125 GHz grade and the three runs of the
-1.2 GHz grade were still going when this record was written; their verdicts
-go into this record when they end.
+At 1.2 GHz the base and gating layouts passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pmi_engine_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS pmi_engine_1200_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The base layout keeps +39.4 ps of setup and +8.6 ps of hold and draws
+77.77 mW; the gating layout +39.3 and +8.3 ps and 48.24 mW (goals 47.28 to
+49.20), 37.06 mW in the SRAMs, with 21 cells added, 9 removed, none moved and
+49 nets rerouted, and a drop of 0.95%. The runs of the 1.125 GHz base and
+gating layouts and of the 1.2 GHz spare layout were still going when this
+was written.
 
 Own checks
 ----------
@@ -194,6 +204,21 @@ floorplan check, the SLVT share (5,105 of 60,556 cells, 8.4%), the scan and
 reset checks and the path report passed. ``make clock_compare`` and ``make
 macro_pin_compare`` of the gating and spare layouts need the gating layout's
 sign-off parasitics and were not run.
+
+At 1.2 GHz ``make GRADE=1200 own_checks`` and ``make GRADE=1200
+VARIANT=eco own_checks`` passed (SLVT 12.8%, nine chains, the reset check,
+the path reports, the gate enable cones, every macro pin within its bound),
+and the clock arrival comparison reports OPEN, as its pending row lists:
+
+.. code-block:: text
+
+   MISS SS: u_cov_sb1.u_macro/clk moved +6.17 ps, over 5 ps
+   MISS SS: u_cov_wb1.u_macro/clk moved +5.08 ps, over 5 ps
+   MISS SS: u_eig1.u_macro/clk moved -6.12 ps, over 5 ps
+   MISS SS: u_eig2.u_macro/clk moved -5.12 ps, over 5 ps
+   MISS FF: u_cov_sb1.u_macro/clk moved +6.79 ps, over 5 ps
+   MISS FF: u_cov_wb1.u_macro/clk moved +5.45 ps, over 5 ps
+   macro pin timing: PASS, every macro pin keeps its bound in both modes
 
 On the flow's extraction, before sign-off, the spare layouts keep the gating
 layouts' worst stall paths (+219.1, +205.0 and +224.8 ps at 1.125 GHz) and

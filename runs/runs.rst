@@ -439,10 +439,12 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
    * - 037_register_interface_fix, 1.2 GHz
      - 36d2a14, 09452b4
      - the same layouts, the base with a port buffer put back on
-       ``core_rst_n``; sign-off runs not finished
-     - n/a
-     - n/a
-     - n/a
+       ``core_rst_n``; base and gating layouts SIGNOFF PASS in development
+       with their own checks (macro clock arrivals open, up to 6.8 ps); the
+       spare layout's run not finished
+     - +39.3 (gating)
+     - 0
+     - +8.3 (gating)
      - 0
      - 0
      - n/a

@@ -18,7 +18,7 @@ pmi_engine,timed_endpoints,47416
 pmi_engine,wire_length_um,459403
 pmi_engine_1200,bench_lanes,2
 pmi_engine_1200,bench_report_cycles,56983
-pmi_engine_1200,cell_area_um2,9791.49
+pmi_engine_1200,cell_area_um2,9791.55
 pmi_engine_1200,core_area_um2,32471.3
 pmi_engine_1200,die_area_um2,33257.7
 pmi_engine_1200,die_aspect,1.19838
@@ -32,24 +32,24 @@ pmi_engine_1200,report_throughput,113966
 pmi_engine_1200,setup_slack_ns,0.039352
 pmi_engine_1200,synth_cells,56167
 pmi_engine_1200,timed_endpoints,47416
-pmi_engine_1200,wire_length_um,485494
+pmi_engine_1200,wire_length_um,485540
 pmi_engine_1200_eco,bench_lanes,2
 pmi_engine_1200_eco,bench_report_cycles,56983
-pmi_engine_1200_eco,cell_area_um2,9720.46
+pmi_engine_1200_eco,cell_area_um2,9796.35
 pmi_engine_1200_eco,core_area_um2,32471.3
 pmi_engine_1200_eco,die_area_um2,33257.7
 pmi_engine_1200_eco,die_aspect,1.19838
-pmi_engine_1200_eco,excepted_endpoints,1698
+pmi_engine_1200_eco,excepted_endpoints,1832
 pmi_engine_1200_eco,exceptions,15
-pmi_engine_1200_eco,hold_slack_ns,0.0091
+pmi_engine_1200_eco,hold_slack_ns,0.008281
 pmi_engine_1200_eco,max_delays_ns,15.833
 pmi_engine_1200_eco,period_ns,0.833
-pmi_engine_1200_eco,power_mw,47.8986
+pmi_engine_1200_eco,power_mw,48.2443
 pmi_engine_1200_eco,report_throughput,113966
-pmi_engine_1200_eco,setup_slack_ns,0.032489
-pmi_engine_1200_eco,synth_cells,56258
-pmi_engine_1200_eco,timed_endpoints,47170
-pmi_engine_1200_eco,wire_length_um,487642
+pmi_engine_1200_eco,setup_slack_ns,0.039332
+pmi_engine_1200_eco,synth_cells,56618
+pmi_engine_1200_eco,timed_endpoints,47438
+pmi_engine_1200_eco,wire_length_um,486195
 pmi_engine_1200_spare,bench_lanes,2
 pmi_engine_1200_spare,bench_report_cycles,56983
 pmi_engine_1200_spare,cell_area_um2,9840.13
