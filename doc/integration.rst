@@ -15,9 +15,8 @@ interface, so each grade's base layout is laid out again from the locked RTL
 with that fix, the same ECO is made on it, and spare cells are placed on the
 result (see Spare cells below). The hand-off layouts, their power and drop,
 the spare clusters and the views in ``views/`` and ``views/1200/`` are those
-of run 037. The figures of the clock tree, the port registers and
-``hold_in`` below were measured on the layouts of release 1.6 (runs 019,
-023, 027 and 030) and were not measured again on run 037's.
+of run 037. The macro clock arrivals against release 1.4 below were
+measured on the layouts of release 1.6 (runs 027 and 030), as they say.
 
 The block comes in two speed grades, 1.125 GHz and 1.2 GHz (``core_clk`` at
 889 and 833 ps), built from the same RTL on the same outline, pins, macros and
@@ -75,23 +74,22 @@ Clock, grade (run)         SS                              TT                   
 ``apb_clk``, 1.2 (037)     76.4 ps                         56.1 ps                         44.3 ps
 =========================  ==============================  ==============================  ==============================
 
-The worst slew at a register clock pin is 46.9 ps at TT (37.2 ps at
-1.2 GHz), against the flow's 60 ps (run 037). On the layouts of release 1.6
-the core clock tree had 45.8 ps of skew (40.9 ps) and the port registers
-arrived within 23.5 ps of the mean (21.8 ps); these two were not measured
-again on run 037's layouts. The SRAMs are clocked from one
+The core clock tree has 50.0 ps of skew (33.0 ps at 1.2 GHz), its port
+registers arrive within 31.5 ps of the mean (21.3 ps), and the worst slew at
+a register clock pin is 47.0 ps at TT (35.8 ps), against the flow's 60 ps
+(run 037, sign-off's clock figures of the spare layouts). The SRAMs are clocked from one
 level below the root buffer, through twins of that level's drivers, 20 to
-45 ps (SS) ahead of the registers that write them, which covers most of their
+45 ps (SS, on the layouts of release 1.6) ahead of the registers that write them, which covers most of their
 input hold. Each macro clock pin then has a clock gate of its own where the
-macro's buffer stood. On the layouts of release 1.6 every macro clock pin
-arrived within 8.5 ps of the release 1.4 layout at SS and FF, early and late
-(``make clock_compare``), and that comparison has not been run on run 037's
-layouts. There, at 1.125 GHz six of them moved by more than the 5 ps aimed
-at, the south banks' early arrival at SS by up to 7.0 ps and the eigenvector
-RAMs' late arrival at FF by up to 8.5 ps (run 027), and at 1.2 GHz two did,
-``u_eig1`` by up to 6.5 ps and ``u_eig2`` by 8.4 ps, both late at FF (run
-030), while every macro pin kept its setup at SS and hold at FF to the base
-grade's worst slack or its own base slack (``make macro_pin_compare``).
+macro's buffer stood. The macro clock gating aimed to keep every macro clock
+pin within 5 ps of the layout before it, at SS and FF, early and late (``make
+clock_compare``). On run 037's 1.2 GHz layouts six pins move by more than
+that, by up to 6.79 ps (``u_cov_sb1`` late at FF), and every macro pin keeps
+its setup at SS and hold at FF to the base grade's worst slack or its own base
+slack (``make macro_pin_compare``). The same comparison of the 1.125 GHz
+layouts waits for the gating layout's sign-off run. On the layouts of release
+1.6 the pins moved by up to 8.5 ps at 1.125 GHz (run 027) and 8.4 ps at
+1.2 GHz (run 030).
 
 ===============================  ================  ================  ===============  ==========
 Ports                            Input             Output            Clock            Load
@@ -115,15 +113,14 @@ synchronized inside. In scan shift both clocks run at 10 ns and every port has
 30% of the period.
 
 ``hold_in`` is not only a port register. The pin drives one port buffer
-(BUFx2_ASAP7_75t_L, 0.38 to 0.52 fF of pin at SS plus 0.10 fF of wire), and
-the buffer feeds both the register ``hold_q`` and the egress's load enable,
-because the egress may load a new word only at an edge where ``hold_in`` is
-low. Its worst setup slack is +34.1 ps at SS, into the enable of the egress
-output clock gate, with the whole 444 ps input budget spent outside; its worst
-hold slack is +18.0 ps at FF, into ``u_egress.out_valid`` (run 019). In the
-1.2 GHz grade the same path has +59.3 ps with 416.5 ps spent outside (run
-023). The switch's owner must therefore meet the budget on ``hold_in`` as on
-any other input.
+(BUFx2_ASAP7_75t_L, BUFx2_ASAP7_75t_SL at 1.2 GHz), and the buffer feeds both
+the register ``hold_q`` and the egress's load enable, because the egress may
+load a new word only at an edge where ``hold_in`` is low. Its worst setup
+slack is +111.3 ps at SS, into the enable of the egress output clock gate,
+with the whole 444 ps input budget spent outside, and its worst hold slack is
++18.5 ps at FF, into the egress (run 037). In the 1.2 GHz grade the same paths
+have +86.0 ps with 416.5 ps spent outside, and +15.4 ps. The switch's owner
+must therefore meet the budget on ``hold_in`` as on any other input.
 
 Resets
 ------
@@ -178,12 +175,12 @@ On the sustained workload at TT, with macro clock gating:
 Grade      Power           Of it in SRAMs   Without the gates   Static drop, VDD, VSS
 =========  ==============  ===============  ==================  ======================
 1.125 GHz  44.95 mW        34.76 mW         72.61 mW            0.62%, 0.57%
-1.2 GHz    48.24 mW        37.06 mW         77.77 mW            not yet measured
+1.2 GHz    48.25 mW        37.06 mW         77.77 mW            0.71%, 0.95%
 =========  ==============  ===============  ==================  ======================
 
-The figures are those of run 037: the 1.125 GHz spare layout, each grade's
-gating layout and base layout (without the gates) as sign-off's power check
-measured them. The 1.2 GHz spare layout's run had not finished. Each figure
+The figures are those of run 037: each grade's spare layout, and its base
+layout for the column without the gates, as sign-off's power check measured
+them. Each figure
 with the gates was predicted before its ECO's sign-off from each macro clock
 pin's enabled cycles in the workload (44.95 and 48.24 mW), and the SRAM
 estimates scale with the clock. The spare cells add 1.2 and 1.3 uW of
@@ -430,8 +427,8 @@ the 48 pulse-width figures lie within 0.51 ps. 2,508 port figures of the
 1.125 GHz grade are optimistic by up to 0.54 ps and 4,307 of the 1.2 GHz
 grade's by up to 0.14 ps. In run 037 the 1.125 GHz views of the spare
 layout have 0 of 16,986 port figures more than 1 ps apart, 6,809 optimistic
-by up to 0.20 ps, and pulse-width figures within 0.32 ps. The same check of
-the 1.2 GHz views waits for that grade's sign-off run.
+by up to 0.20 ps, and pulse-width figures within 0.32 ps. The 1.2 GHz views have 0 figures more than 1 ps apart, 2,370 optimistic by
+up to 0.18 ps, and pulse-width figures within 0.50 ps.
 
 The pulse-width figures lie 2.6 ps from sign-off's, because sign-off keeps the
 SDC's driving cell (BUFx4_ASAP7_75t_L) on the clock ports, while the views and

@@ -172,9 +172,19 @@ At 1.2 GHz the base and gating layouts passed:
 The base layout keeps +39.4 ps of setup and +8.6 ps of hold and draws
 77.77 mW; the gating layout +39.3 and +8.3 ps and 48.24 mW (goals 47.28 to
 49.20), 37.06 mW in the SRAMs, with 21 cells added, 9 removed, none moved and
-49 nets rerouted, and a drop of 0.95%. The runs of the 1.125 GHz base and
-gating layouts and of the 1.2 GHz spare layout were still going when this
-was written.
+49 nets rerouted, and a drop of 0.95%. The 1.125 GHz base layout and the
+1.2 GHz spare layout passed in the queued runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS pmi_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS pmi_engine_1200_spare: 31 passed; not applicable: antenna, levels, record
+
+The 1.125 GHz base keeps +39.6 ps of setup and +7.8 ps of hold and draws
+72.61 mW. The 1.2 GHz spare layout keeps +39.3 and +8.6 ps, scan shift
++3.61 ns, draws 48.25 mW (goals 47.763 to 48.728), drops 0.71% on VDD and
+0.95% on VSS, and adds 896 cells with none moved and 228 nets rerouted. The
+1.125 GHz gating layout's run was still going when this was written.
 
 Own checks
 ----------
@@ -220,6 +230,25 @@ and the clock arrival comparison reports OPEN, as its pending row lists:
    MISS FF: u_cov_wb1.u_macro/clk moved +5.45 ps, over 5 ps
    macro pin timing: PASS, every macro pin keeps its bound in both modes
 
+``make GRADE=1200 VARIANT=spare own_checks`` passed whole:
+
+.. code-block:: text
+
+   PASS SLVT 7855 of 62208 cells, 12.6% (at most 28%); LVT 54353, RVT 0
+   SCAN PASS: 9 chains
+   PASS hand-off timing against sign-off: 0 gaps over 1.0 ps or unread figures
+   PASS pulse width against the netlist: 48 figures compared, 0 over 1.0 ps, largest gap 0.50 ps
+   PASS Liberty port arcs against the netlist: 16986 figures compared, 0 over 1.0 ps or unread, 2370 optimistic by up to +0.18 ps
+   clock arrivals: PASS, largest moves SS +0.18 ps ..., macro pins +0.01 ps; FF +0.13 ps ..., macro pins +0.01 ps
+   macro pin timing: PASS, every macro pin keeps its bound in both modes
+   PASS reach: 0 of 11339 registers beyond 25.0 um; worst 20.63 um, ... of cluster 31
+
+Its path report on sign-off's parasitics gives the stall +221.5 ps, the
+``u_iter`` broadcast +334.8 ps and ``hold_in`` +86.0 ps at SS, each the same
+as the gating layout's; no endpoint class of the spare layout is more than
+0.9 ps under the gating layout's (an egress entry gate, at +426 ps), and no
+macro pin more than 0.03 ps.
+
 On the flow's extraction, before sign-off, the spare layouts keep the gating
 layouts' worst stall paths (+219.1, +205.0 and +224.8 ps at 1.125 GHz) and
 move no stall endpoint class by more than 0.3 ps (0.8 ps at 1.2 GHz, an
@@ -228,9 +257,9 @@ egress entry gate at +426 ps).
 What was not run
 ----------------
 
-* The sign-off runs of five layouts had not ended (see Sign-off), nor the
-  own checks of the 1.2 GHz layouts, ``make clock_compare`` and ``make
-  macro_pin_compare``.
+* The 1.125 GHz gating layout's sign-off run had not ended (see Sign-off),
+  nor the 1.125 GHz comparisons that need it (``make clock_compare`` and
+  ``make macro_pin_compare`` of the gating and spare layouts).
 * Only sign-off's own DRC draw of 68 windows checked each new layout. The
   seeded draws of run 036 were of the layouts before the fix.
 * The faults planted only at the release bars did not run.

@@ -429,7 +429,7 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - base, gating and spare layouts of the locked RTL with the register
        interface fix; the spare layout SIGNOFF PASS in development and its
        own checks passed but the comparisons with the gating layout; the
-       base and gating runs not finished
+       base layout SIGNOFF PASS; the gating run not finished
      - +39.6
      - 0
      - +7.6
@@ -439,12 +439,12 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
    * - 037_register_interface_fix, 1.2 GHz
      - 36d2a14, 09452b4
      - the same layouts, the base with a port buffer put back on
-       ``core_rst_n``; base and gating layouts SIGNOFF PASS in development
-       with their own checks (macro clock arrivals open, up to 6.8 ps); the
-       spare layout's run not finished
-     - +39.3 (gating)
+       ``core_rst_n``; all three layouts SIGNOFF PASS in development with
+       their own checks (macro clock arrivals open, up to 6.8 ps); spare
+       layout's figures
+     - +39.3
      - 0
-     - +8.3 (gating)
+     - +8.6
      - 0
      - 0
-     - n/a
+     - 18,170 (56.0%)

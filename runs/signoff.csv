@@ -52,21 +52,21 @@ pmi_engine_1200_eco,timed_endpoints,47438
 pmi_engine_1200_eco,wire_length_um,486195
 pmi_engine_1200_spare,bench_lanes,2
 pmi_engine_1200_spare,bench_report_cycles,56983
-pmi_engine_1200_spare,cell_area_um2,9840.13
+pmi_engine_1200_spare,cell_area_um2,9930.72
 pmi_engine_1200_spare,core_area_um2,32471.3
 pmi_engine_1200_spare,die_area_um2,33257.7
 pmi_engine_1200_spare,die_aspect,1.19838
-pmi_engine_1200_spare,excepted_endpoints,1698
+pmi_engine_1200_spare,excepted_endpoints,1832
 pmi_engine_1200_spare,exceptions,15
-pmi_engine_1200_spare,hold_slack_ns,0.0091
+pmi_engine_1200_spare,hold_slack_ns,0.008598
 pmi_engine_1200_spare,max_delays_ns,15.833
 pmi_engine_1200_spare,period_ns,0.833
-pmi_engine_1200_spare,power_mw,47.9008
+pmi_engine_1200_spare,power_mw,48.2468
 pmi_engine_1200_spare,report_throughput,113966
-pmi_engine_1200_spare,setup_slack_ns,0.032489
-pmi_engine_1200_spare,synth_cells,56258
-pmi_engine_1200_spare,timed_endpoints,47170
-pmi_engine_1200_spare,wire_length_um,488242
+pmi_engine_1200_spare,setup_slack_ns,0.039332
+pmi_engine_1200_spare,synth_cells,56618
+pmi_engine_1200_spare,timed_endpoints,47438
+pmi_engine_1200_spare,wire_length_um,486866
 pmi_engine_eco,bench_lanes,2
 pmi_engine_eco,bench_report_cycles,56984
 pmi_engine_eco,cell_area_um2,9650.46
