@@ -83,13 +83,13 @@ level below the root buffer, through twins of that level's drivers, 20 to
 input hold. Each macro clock pin then has a clock gate of its own where the
 macro's buffer stood. The macro clock gating aimed to keep every macro clock
 pin within 5 ps of the layout before it, at SS and FF, early and late (``make
-clock_compare``). On run 037's 1.2 GHz layouts six pins move by more than
-that, by up to 6.79 ps (``u_cov_sb1`` late at FF), and every macro pin keeps
-its setup at SS and hold at FF to the base grade's worst slack or its own base
-slack (``make macro_pin_compare``). The same comparison of the 1.125 GHz
-layouts waits for the gating layout's sign-off run. On the layouts of release
-1.6 the pins moved by up to 8.5 ps at 1.125 GHz (run 027) and 8.4 ps at
-1.2 GHz (run 030).
+clock_compare``). On run 037's layouts eight pins move by more than that at
+1.125 GHz, the south banks and ``u_eig0`` early at SS by up to 8.01 ps and
+``u_eig1`` and ``u_eig2`` late at FF by up to 8.62 ps, and six at 1.2 GHz, by
+up to 6.79 ps (``u_cov_sb1`` late at FF). Every macro pin keeps its setup at
+SS and hold at FF to the base grade's worst slack or its own base slack
+(``make macro_pin_compare``). On the layouts of release 1.6 the pins moved by
+up to 8.5 ps at 1.125 GHz (run 027) and 8.4 ps at 1.2 GHz (run 030).
 
 ===============================  ================  ================  ===============  ==========
 Ports                            Input             Output            Clock            Load

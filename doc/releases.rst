@@ -12,10 +12,8 @@ clock gating patch, so every layout is new: each grade's base layout is laid
 out from the locked RTL with the fix, the macro clock gating ECO of release
 1.6 is made on it by the same stage, and the spare clusters are placed on
 that. Every target and limit is unchanged. All six layouts are built in
-run 037, and five of them, both spare layouts that are handed off among them,
-passed their development sign-off runs there. The 1.125 GHz gating layout's
-run had not finished when this was written, and the release runs, one for
-each grade from a fresh clone, have not been made.
+run 037, and all six passed their development sign-off runs there. The
+release runs, one for each grade from a fresh clone, have not been made.
 
 =============================  =======================================  ======================  ===============  ===========
 Layout                         Sign-off configuration                   Build folder            Development run  Release run

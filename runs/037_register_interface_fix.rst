@@ -184,13 +184,22 @@ The 1.125 GHz base keeps +39.6 ps of setup and +7.8 ps of hold and draws
 72.61 mW. The 1.2 GHz spare layout keeps +39.3 and +8.6 ps, scan shift
 +3.61 ns, draws 48.25 mW (goals 47.763 to 48.728), drops 0.71% on VDD and
 0.95% on VSS, and adds 896 cells with none moved and 228 nets rerouted. The
-1.125 GHz gating layout's run was still going when this was written.
+1.125 GHz gating layout passed last:
+
+.. code-block:: text
+
+   SIGNOFF PASS pmi_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+It keeps +39.6 ps of setup and +7.7 ps of hold and draws 44.95 mW (goals
+44.05 to 45.85), 34.76 mW in the SRAMs, with 28 cells added, 9 removed,
+none moved and 66 nets rerouted. All six layouts of run 037 have thus passed
+their development sign-off runs.
 
 Own checks
 ----------
 
 On the 1.125 GHz spare layout, run one by one from ``make VARIANT=spare
-own_checks``:
+own_checks`` while its gating layout's sign-off run was still to come:
 
 .. code-block:: text
 
@@ -211,9 +220,34 @@ The path report on sign-off's parasitics gives the stall +210.6 ps at SS
 gate moves), the ``u_iter`` broadcast +445.3 ps and ``hold_in`` +111.3 ps,
 none shaped by an exception. On the base layout of the 1.125 GHz grade the
 floorplan check, the SLVT share (5,105 of 60,556 cells, 8.4%), the scan and
-reset checks and the path report passed. ``make clock_compare`` and ``make
-macro_pin_compare`` of the gating and spare layouts need the gating layout's
-sign-off parasitics and were not run.
+reset checks and the path report passed. The comparisons with the gating
+layout ran after its sign-off run (below).
+
+``make VARIANT=eco own_checks`` of the 1.125 GHz gating layout passed
+(SLVT 8.4%, nine chains, the reset check, the path reports, the gate enable
+cones, every macro pin within its bound) with the clock arrival comparison
+OPEN, as its pending row lists; ``make VARIANT=spare clock_compare`` and
+``macro_pin_compare`` of the spare layout against it then passed:
+
+.. code-block:: text
+
+   MISS SS: u_cov_sb0.u_macro/clk moved -8.01 ps, over 5 ps
+   MISS SS: u_cov_sb1.u_macro/clk moved -5.51 ps, over 5 ps
+   MISS SS: u_cov_wb0.u_macro/clk moved -6.69 ps, over 5 ps
+   MISS SS: u_cov_wb1.u_macro/clk moved -5.95 ps, over 5 ps
+   MISS SS: u_eig0.u_macro/clk moved -6.00 ps, over 5 ps
+   MISS SS: u_est_buf.u_macro/wclk moved -5.07 ps, over 5 ps
+   MISS FF: u_eig1.u_macro/clk moved +6.18 ps, over 5 ps
+   MISS FF: u_eig2.u_macro/clk moved +8.62 ps, over 5 ps
+   macro pin timing: PASS, every macro pin keeps its bound in both modes
+   spare against gating: clock arrivals: PASS, largest moves SS +0.25 ps ..., macro pins +0.01 ps; FF +0.26 ps ...
+   spare against gating: macro pin timing: PASS, every macro pin keeps its bound in both modes
+
+The spare layout's path report equals the gating layout's in the stall
+classes (+210.6 ps at SS, +14.8 ps hold at FF). The largest loss of any
+endpoint class to the spares is 1.0 ps, a ``u_cov_sb0`` read into lane 0's
+own operand (+125.0 to +124.0 ps), at the 1 ps bound of ``spare_stall_coupling``
+to the report's 0.1 ps, so that row stays open.
 
 At 1.2 GHz ``make GRADE=1200 own_checks`` and ``make GRADE=1200
 VARIANT=eco own_checks`` passed (SLVT 12.8%, nine chains, the reset check,
@@ -257,11 +291,12 @@ egress entry gate at +426 ps).
 What was not run
 ----------------
 
-* The 1.125 GHz gating layout's sign-off run had not ended (see Sign-off),
-  nor the 1.125 GHz comparisons that need it (``make clock_compare`` and
-  ``make macro_pin_compare`` of the gating and spare layouts).
-* Only sign-off's own DRC draw of 68 windows checked each new layout. The
-  seeded draws of run 036 were of the layouts before the fix.
+* Only three DRC draws of each spare layout were made: sign-off's own and
+  ``signoff run CONFIG --only drc --seed N`` for seeds 1 and 4. With
+  ``scripts/drc_windows.py --change`` they checked 111 of the 176 windows
+  that the 1.125 GHz spares changed and 105 of 172 at 1.2 GHz, 0 violations
+  in all (148 and 145 distinct windows). The rest stays in
+  ``drc_change_windows``.
 * The faults planted only at the release bars did not run.
 * ``make hold_compare`` and ``scripts/port_hold_slack.py`` were not run, so
   the hold buffers' median slack on the stream inputs is not known.

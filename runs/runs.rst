@@ -428,8 +428,9 @@ corner (setup) and the fast corner (hold), with 5% derates, 27 ps setup and
      - 36d2a14, 09452b4
      - base, gating and spare layouts of the locked RTL with the register
        interface fix; the spare layout SIGNOFF PASS in development and its
-       own checks passed but the comparisons with the gating layout; the
-       base layout SIGNOFF PASS; the gating run not finished
+       own checks passed; the base and gating layouts SIGNOFF PASS with
+       their own checks (macro clock arrivals open, up to 8.6 ps); spare
+       layout's figures
      - +39.6
      - 0
      - +7.6

@@ -69,21 +69,21 @@ pmi_engine_1200_spare,timed_endpoints,47438
 pmi_engine_1200_spare,wire_length_um,486866
 pmi_engine_eco,bench_lanes,2
 pmi_engine_eco,bench_report_cycles,56984
-pmi_engine_eco,cell_area_um2,9650.46
+pmi_engine_eco,cell_area_um2,9689.61
 pmi_engine_eco,core_area_um2,32471.3
 pmi_engine_eco,die_area_um2,33257.7
 pmi_engine_eco,die_aspect,1.19838
-pmi_engine_eco,excepted_endpoints,1698
+pmi_engine_eco,excepted_endpoints,522
 pmi_engine_eco,exceptions,15
-pmi_engine_eco,hold_slack_ns,0.007412
+pmi_engine_eco,hold_slack_ns,0.007744
 pmi_engine_eco,max_delays_ns,15.889
 pmi_engine_eco,period_ns,0.889
-pmi_engine_eco,power_mw,44.9
+pmi_engine_eco,power_mw,44.9509
 pmi_engine_eco,report_throughput,113968
-pmi_engine_eco,setup_slack_ns,0.032093
-pmi_engine_eco,synth_cells,56521
-pmi_engine_eco,timed_endpoints,47170
-pmi_engine_eco,wire_length_um,481091
+pmi_engine_eco,setup_slack_ns,0.039603
+pmi_engine_eco,synth_cells,55964
+pmi_engine_eco,timed_endpoints,47438
+pmi_engine_eco,wire_length_um,460095
 pmi_engine_spare,bench_lanes,2
 pmi_engine_spare,bench_report_cycles,56984
 pmi_engine_spare,cell_area_um2,9813.48
