@@ -103,6 +103,12 @@ Hold buffers on stream input D pins (base)  541 (run 019)           470
 Wire length of the spare layout             481,667 um              460,693 um
 ==========================================  ======================  ======================
 
+``scripts/port_hold_slack.py`` on the base layouts' sign-off runs gives the
+stream inputs' hold buffers a median hold slack of 13.9 ps at 1.125 GHz and
+13.8 ps at 1.2 GHz (worst 7.8 and 10.0 ps). With 470 and 519 buffers, both
+under release 1.0's 539, and medians under 15 ps, the open row
+``added_cells`` is closed.
+
 At 1.2 GHz the base layout keeps 519 hold buffers on the stream inputs, and
 the spare stage makes 64 clusters of 896 cells, the farthest 20.63 um from a
 register.
@@ -298,6 +304,5 @@ What was not run
   in all (148 and 145 distinct windows). The rest stays in
   ``drc_change_windows``.
 * The faults planted only at the release bars did not run.
-* ``make hold_compare`` and ``scripts/port_hold_slack.py`` were not run, so
-  the hold buffers' median slack on the stream inputs is not known.
+* ``make hold_compare`` was not run.
 * Four lanes, which the RTL is not built with.
